@@ -37,6 +37,7 @@ gemm_tile_PDN ?= flow/pdn.tcl
 gemm_tile_UTILIZATION ?= 58
 gemm_tile_PLACE_DENSITY ?= 0.70
 gemm_tile_TOP_LAYER ?= M5
+gemm_tile_SCAN_CHAINS ?= single
 
 caloundra_gemm_JSON ?= design.json
 caloundra_gemm_SDC_FUNC ?= constraints/caloundra_gemm_func.sdc
@@ -44,6 +45,7 @@ caloundra_gemm_FLOORPLAN ?= flow/top_floorplan.py
 caloundra_gemm_PDN ?= flow/top_pdn.tcl
 caloundra_gemm_PLACE_DENSITY ?= 0.60
 caloundra_gemm_TOP_LAYER ?= M7
+caloundra_gemm_SCAN_CHAINS ?= tiles
 
 # MACROS
 # A level with macros names them in LEVEL_SYNTH_BLACKBOXES, LEVEL_SYNTH_MACRO_LIBS, LEVEL_MACRO_LEFS and
@@ -115,12 +117,12 @@ $(BUILD)/%/2_3_scan.odb: $(BUILD)/%/stamps/scan
 
 # PLACEMENT
 $(BUILD)/%/stamps/place: $(BUILD)/%/2_3_scan.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/common.tcl $($*_SDC_FUNC),\
-	  $($*_PLACE_DENSITY) $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(MAX_SLVT_PCT))
+	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $($*_SDC_FUNC),\
+	  $($*_PLACE_DENSITY) $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(MAX_SLVT_PCT) $($*_SCAN_CHAINS))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
 	DESIGN=$* INPUT=$(@D)/2_3_scan.odb OUTPUT=$@ SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports $(macro_env) \
-	PLACE_DENSITY=$($*_PLACE_DENSITY) TOP_LAYER=$($*_TOP_LAYER) \
+	PLACE_DENSITY=$($*_PLACE_DENSITY) TOP_LAYER=$($*_TOP_LAYER) SCAN_CHAINS=$($*_SCAN_CHAINS) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/place.tcl 2>&1 | tee $(@D)/logs/3_place.log
 
 # FLOORPLAN AND SCAN TARGETS
@@ -150,6 +152,7 @@ clean-tile:
 
 include flow/top.mk
 include flow/route.mk
+-include flow/scripts.mk flow/scripts_power.mk flow/scripts_sim.mk
 
 # CI
 # The floorplan check runs on the placed tile, and once more on a copy with one pin moved to the wrong
@@ -187,7 +190,8 @@ early-tile: $(TILE)/3_place.odb
 	$(call early_verdict,$(BUILD)/signoff/early_gemm_tile.log)
 
 tile_estimate = $(TOP)/views/gemm_tile_place
-early-top: $(TOP)/1_synth.v $(caloundra_gemm_MACRO_VIEWS)
+early-top: $(TOP)/1_synth.v
+	$(MAKE) top-views TILE_VIEW_SOURCE=3_place
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/caloundra_gemm.toml --early $< --out $(BUILD)/signoff/early_caloundra_gemm \
 	  -D tile_lef=$(tile_estimate).lef -D tile_lib_ss=$(tile_estimate)_ss.lib \
@@ -208,3 +212,26 @@ test:
 pictures: $(TILE)/3_place.odb $(TOP)/3_place.odb
 	$(OPENROAD) -python -no_init -threads 1 flow/layout_picture.py $(TILE)/3_place.odb runs/gemm_tile_place.png
 	$(OPENROAD) -python -no_init -threads 1 flow/layout_picture.py $(TOP)/3_place.odb runs/caloundra_gemm_place.png --width 1000
+
+# FULL SIGN-OFF
+# Both levels from the RTL to GDS, the hand-off views, the sign-off command at each level and the
+# project's own scripts. Every part runs even when an earlier one fails, and the target fails at the
+# end if any did. Each report is in build/signoff/ and build/scripts*/.
+PROJECT_CHECKS := flat-timing clock-insertion abutment vt-mix utilisation idle-power scan-shift xprop
+
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-gds top-views
+	$(MAKE) top-gds handoff
+	mkdir -p $(BUILD)/signoff
+	failed=""; \
+	for level in gemm_tile caloundra_gemm; do \
+	  signoff run signoff/$$level.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/$$level 2>&1 \
+	    | tee $(BUILD)/signoff/$$level.log || failed="$$failed $$level"; \
+	  tail -n 1 $(BUILD)/signoff/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every project check passed"

@@ -22,12 +22,19 @@ foreach vt $::env(VT_LIST) {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${suffix}_nldm_$release
   }
 }
+if {[info exists ::env(MACRO_LIBS_$suffix)]} {
+  foreach lib $::env(MACRO_LIBS_$suffix) {
+    read_liberty $lib
+  }
+}
 
 # CLOCK
 # Only the clock is defined. A driving cell on the clock port would enter every arc of the model
 # (about 25 ps), and derates, uncertainty and case analysis are the top's to apply. Before the tree
 # is built the clock stays ideal, as it does at the top.
-create_clock -name $::env(CLOCK_PORT) -period $::env(CLOCK_PERIOD_PS) [get_ports $::env(CLOCK_PORT)]
+foreach {port period} $::env(CLOCKS) {
+  create_clock -name $port -period $period [get_ports $port]
+}
 if {$::env(CLOCK_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }

@@ -7,6 +7,24 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # M5, so it is estimated with M5's resistance instead.
 set_wire_rc -clock -layer M5
 
+# MEMORY CLOCK PINS
+# The tree builder would put the memories on the tiles' macro tree, which is balanced to the flops
+# inside the tiles and clocks a memory well before the top's own flops. Their clock pins are taken
+# off the tree here and hung on the register tree's nearest leaf afterwards.
+set block [ord::get_db_block]
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] eq "CLOCK" || [[$pin getMTerm] getName] in {clk wclk rclk}} {
+      lappend memory_pins [list $pin [[$pin getNet] getName]]
+      $pin disconnect
+    }
+  }
+}
+
 # CLOCK TREE
 # Dummy loads are left out because the tree builder stops with CTS-0118 on the inverter it picks for
 # them (CKINVDCx9p33), although the database holds that master.
@@ -14,6 +32,33 @@ set clock_buffer BUFx12f_ASAP7_75t_$first_tag
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer BUFx8_ASAP7_75t_$first_tag] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+foreach entry $memory_pins {
+  lassign $entry pin root
+  set memory_box [[$pin getInst] getBBox]
+  set memory_x [expr {([$memory_box xMin] + [$memory_box xMax]) / 2}]
+  set memory_y [expr {([$memory_box yMin] + [$memory_box yMax]) / 2}]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || ![regexp "^(clknet(_\\d+)+_)?${root}\$" [$net getName]]} {
+      continue
+    }
+    set distance [expr {abs([[$inst getBBox] xMin] - $memory_x) + abs([[$inst getBBox] yMin] - $memory_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 40 "no leaf of the $root tree for [[$pin getInst] getName]"
+  }
+  $pin connect $best
+  utl::info FLW 41 "[[$pin getInst] getName] clocked from [$best getName]"
+}
 
 # PORT BUDGETS ON THE BUILT TREE
 set ::clock_tree_built 1

@@ -12,6 +12,12 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design

@@ -1,44 +1,75 @@
-export HOLD_MARGIN_PS ?= 5
+export HOLD_MARGIN_PS ?= 20
 
 KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-tile_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+cell_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,$(VT_LIST:VT=),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
-tile_gds_libraries = $(foreach tag,$(VT_LIST:VT=),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+cell_gds_libraries = $(foreach tag,$(VT_LIST:VT=),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+gemm_tile_GDS_LIBRARIES =
+caloundra_gemm_GDS_LIBRARIES = $(TILE)/final.gds
 
 # CLOCK TREE
-$(TILE)/stamps/cts: $(TILE)/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/common.tcl $(gemm_tile_SDC_FUNC),\
-	  $(gemm_tile_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS))
+$(BUILD)/%/stamps/cts: $(BUILD)/%/3_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/common.tcl $($*_SDC_FUNC) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
+	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS))
 
-$(TILE)/4_cts.odb: $(TILE)/stamps/cts
-	DESIGN=gemm_tile INPUT=$(@D)/3_place.odb OUTPUT=$@ SDC_FUNC=$(gemm_tile_SDC_FUNC) REPORT_DIR=$(@D)/reports \
-	TOP_LAYER=$(gemm_tile_TOP_LAYER) \
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
+	DESIGN=$* INPUT=$(@D)/3_place.odb OUTPUT=$@ SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
+	TOP_LAYER=$($*_TOP_LAYER) $(macro_env) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/cts.tcl 2>&1 | tee $(@D)/logs/4_cts.log
 
 # ROUTING
-# One session routes, fills and extracts, and writes the stage's database, the final database, the DEF
-# and the SPEF.
-$(TILE)/stamps/route: $(TILE)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/common.tcl $(gemm_tile_SDC_FUNC),\
-	  $(gemm_tile_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(VT_LIST))
+# One session routes, fills and extracts, and writes the stage's database, the final database, the DEF,
+# the SPEF and the netlist.
+$(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl flow/common.tcl $($*_SDC_FUNC) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
+	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(VT_LIST))
 
-$(TILE)/final.odb: $(TILE)/stamps/route
-	DESIGN=gemm_tile INPUT=$(@D)/4_cts.odb ROUTE_OUTPUT=$(@D)/5_route.odb OUTPUT=$@ DEF_OUTPUT=$(@D)/final.def \
-	SPEF_OUTPUT=$(@D)/final.spef SDC_FUNC=$(gemm_tile_SDC_FUNC) REPORT_DIR=$(@D)/reports TOP_LAYER=$(gemm_tile_TOP_LAYER) \
+$(BUILD)/%/final.odb: $(BUILD)/%/stamps/route
+	DESIGN=$* INPUT=$(@D)/4_cts.odb ROUTE_OUTPUT=$(@D)/5_route.odb OUTPUT=$@ DEF_OUTPUT=$(@D)/final.def \
+	SPEF_OUTPUT=$(@D)/final.spef NETLIST_OUTPUT=$(@D)/final.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
+	TOP_LAYER=$($*_TOP_LAYER) $(macro_env) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/route.tcl 2>&1 | tee $(@D)/logs/5_route.log
 
-$(TILE)/final.def $(TILE)/final.spef $(TILE)/5_route.odb: $(TILE)/final.odb
+$(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.v $(BUILD)/%/5_route.odb: $(BUILD)/%/final.odb ;
 
 # GDS
-$(TILE)/stamps/gds: $(TILE)/final.def FORCE
-	$(call stamp,$< flow/stream_gds.py $(KLAYOUT_TECH) $(tile_lefs) $(tile_gds_libraries),)
+$(BUILD)/%/stamps/gds: $(BUILD)/%/final.def $$($$*_GDS_LIBRARIES) FORCE
+	$(call stamp,$< flow/stream_gds.py $(KLAYOUT_TECH) $(cell_lefs) $(cell_gds_libraries) $($*_MACRO_LEFS) \
+	  $($*_GDS_LIBRARIES),)
 
-$(TILE)/final.gds: $(TILE)/stamps/gds
-	$(PYTHON) flow/stream_gds.py --def $(@D)/final.def --top gemm_tile --tech $(KLAYOUT_TECH) \
-	  --lef $(tile_lefs) --gds $(tile_gds_libraries) --out $@.tmp 2>&1 | tee $(@D)/logs/6_gds.log
+$(BUILD)/%/final.gds: $(BUILD)/%/stamps/gds
+	$(PYTHON) flow/stream_gds.py --def $(@D)/final.def --top $* --tech $(KLAYOUT_TECH) \
+	  --lef $(cell_lefs) $($*_MACRO_LEFS) --gds $(cell_gds_libraries) $($*_GDS_LIBRARIES) --out $@.tmp 2>&1 \
+	  | tee $(@D)/logs/6_gds.log
 	mv $@.tmp $@
 
-.PHONY: tile-cts tile-route tile-gds
+# HOLD ECO
+# A scripted round on the routed database for the last hold misses. It is run by hand when the route
+# stage leaves any, and writes 6_eco.odb and, over the route stage's, the final database, DEF, SPEF,
+# netlist and GDS.
+export ECO_HOLD_MARGIN_PS ?= 10
+
+$(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/common.tcl flow/stream_gds.py $($*_SDC_FUNC) $(KLAYOUT_TECH) $(cell_lefs) \
+	  $(cell_gds_libraries),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(VT_LIST))
+
+$(BUILD)/%/6_eco.odb: $(BUILD)/%/stamps/eco
+	mkdir -p $(BUILD)/eco
+	DESIGN=$* INPUT=$(@D)/5_route.odb ECO_OUTPUT=$@ OUTPUT=$(@D)/final.odb DEF_OUTPUT=$(@D)/final.def \
+	SPEF_INPUT=$(BUILD)/eco/$*_5_route.spef SPEF_OUTPUT=$(@D)/final.spef NETLIST_OUTPUT=$(@D)/final.v \
+	GDS_OUTPUT=$(@D)/final.gds SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports TOP_LAYER=$($*_TOP_LAYER) \
+	PYTHON=$(PYTHON) KLAYOUT_TECH=$(KLAYOUT_TECH) LEFS="$(cell_lefs) $($*_MACRO_LEFS)" \
+	GDS_LIBRARIES="$(cell_gds_libraries) $($*_GDS_LIBRARIES)" $(macro_env) \
+	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/eco.tcl 2>&1 | tee $(@D)/logs/6_eco.log
+
+# TARGETS
+.PHONY: tile-cts tile-route tile-gds tile-eco top-cts top-route top-gds top-eco
 tile-cts: $(TILE)/4_cts.odb
 tile-route: $(TILE)/final.odb
 tile-gds: $(TILE)/final.gds
+tile-eco: $(TILE)/6_eco.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-eco: $(TOP)/6_eco.odb

@@ -63,6 +63,17 @@ write_db $::env(ROUTE_OUTPUT)
 write_db $::env(OUTPUT)
 write_def $::env(DEF_OUTPUT)
 
+# NETLIST
+# Taps, fill and decap cells carry no logic and are left out.
+set physical_cells {}
+foreach vt $::env(VT_LIST) {
+  set tag [dict get $vt_tags $vt]
+  foreach name {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend physical_cells ${name}_ASAP7_75t_$tag
+  }
+}
+write_verilog -remove_cells $physical_cells $::env(NETLIST_OUTPUT)
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -42,8 +42,12 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and cell.name in drawn:
             cell.clear()
+    # A block's GDS holds the standard cells again, so a later library's cell replaces an earlier one
+    # rather than adding its shapes a second time.
+    library_options = db.LoadLayoutOptions()
+    library_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for path in arguments.gds:
-        layout.read(path)
+        layout.read(path, library_options)
 
     # Only the top's tree is written, not the libraries' unused cells.
     output = db.Layout()

@@ -2,28 +2,36 @@ TOP := $(BUILD)/caloundra_gemm
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # TILE VIEWS
-# The tile's abstract and timing views are written from the database that TILE_VIEW_SOURCE names. Views
-# of a tile that is not routed yet are estimates, so their file and library names carry the stage.
-TILE_VIEW_SOURCE ?= 3_place
-TILE_VIEWS ?= $(TOP)/views
-tile_view_stage = $(lastword $(subst _, ,$(TILE_VIEW_SOURCE)))
+# The tile's abstract and timing views are written from the routed tile, with its extracted parasitics,
+# into the tile's own folder, where sign-off reads them too. TILE_VIEW_SOURCE = 3_place writes estimate
+# views of the placed tile instead, under the top, with the stage in their file and library names.
+TILE_VIEW_SOURCE ?= final
 tile_view_db = $(BUILD)/gemm_tile/$(TILE_VIEW_SOURCE).odb
-tile_views = $(TILE_VIEWS)/gemm_tile_$(tile_view_stage)
+ifeq ($(TILE_VIEW_SOURCE),final)
+tile_view_stage = final
+tile_views = $(BUILD)/gemm_tile/views/gemm_tile
+tile_view_spef = $(BUILD)/gemm_tile/final.spef
+else
+tile_view_stage = $(lastword $(subst _, ,$(TILE_VIEW_SOURCE)))
+tile_views = $(TOP)/views/gemm_tile_$(tile_view_stage)
+tile_view_spef =
+endif
 tile_libs = $(foreach corner,ss tt ff,$(tile_views)_$(corner).lib)
 
-$(TILE_VIEWS)/stamps/$(tile_view_stage): $(tile_view_db) FORCE
-	$(call stamp,$< flow/abstract.tcl,$(VT_LIST) $(call json_period_ps,$(gemm_tile_JSON)))
+$(tile_views).stamp: $(tile_view_db) $(tile_view_spef) FORCE
+	$(call stamp,$< $(tile_view_spef) flow/abstract.tcl,$(VT_LIST) $(call json_period_ps,$(gemm_tile_JSON)))
 
-$(tile_views).lef: $(TILE_VIEWS)/stamps/$(tile_view_stage)
-	mkdir -p $(TOP)/logs
+$(tile_views).lef: $(tile_views).stamp
+	mkdir -p $(@D) $(TOP)/logs
 	INPUT=$(tile_view_db) VIEW=$@ \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash -log $(TOP)/logs/tile_view.log flow/abstract.tcl
 
-# Before the tile's clock tree is built its clock stays ideal, as the top's does.
-$(tile_views)_%.lib: $(TILE_VIEWS)/stamps/$(tile_view_stage)
-	mkdir -p $(TOP)/logs
-	INPUT=$(tile_view_db) VIEW=$@ CORNER=$* VIEW_STAGE=$(tile_view_stage) CLOCK_PORT=clk \
-	CLOCK_PERIOD_PS=$(call json_period_ps,$(gemm_tile_JSON)) CLOCK_PROPAGATED=$(if $(filter place,$(tile_view_stage)),0,1) \
+# Each corner is written in a session of its own. Before the tile's clock tree is built its clock stays
+# ideal, as the top's does.
+$(tile_views)_%.lib: $(tile_views).stamp
+	mkdir -p $(@D) $(TOP)/logs
+	INPUT=$(tile_view_db) VIEW=$@ CORNER=$* VIEW_STAGE=$(tile_view_stage) CLOCKS="clk $(call json_period_ps,$(gemm_tile_JSON))" CLOCK_PROPAGATED=$(if $(filter place,$(tile_view_stage)),0,1) \
+	$(if $(tile_view_spef),SPEF=$(tile_view_spef)) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash -log $(TOP)/logs/tile_view_$*.log flow/abstract.tcl
 
 # MACROS OF THE TOP
@@ -51,3 +59,33 @@ top: top-place
 
 clean-top:
 	rm -rf $(TOP)
+
+# HAND-OFF VIEWS
+# The views for chip integration, from the routed top: GDS, abstract, Liberty at each corner (one session
+# each), netlist, SPEF and the constraints of both modes.
+HANDOFF := $(BUILD)/handoff
+top_period_ps = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f"{c["port"]} {round(c["period_ns"] * 1000)}" for c in json.load(open(sys.argv[1]))["clocks"]))' $(caloundra_gemm_JSON))
+handoff_files = $(addprefix $(HANDOFF)/caloundra_gemm,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+
+$(HANDOFF)/caloundra_gemm.lef: $(TOP)/final.odb flow/abstract.tcl
+	mkdir -p $(@D)
+	INPUT=$< VIEW=$@ \
+	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash -log $(TOP)/logs/handoff_lef.log flow/abstract.tcl
+
+$(HANDOFF)/caloundra_gemm_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(caloundra_gemm_MACRO_VIEWS) flow/abstract.tcl
+	mkdir -p $(@D)
+	INPUT=$< VIEW=$@ CORNER=$* VIEW_STAGE=final CLOCKS="$(top_period_ps)" CLOCK_PROPAGATED=1 SPEF=$(TOP)/final.spef \
+	MACRO_LIBS_SS="$(caloundra_gemm_MACRO_LIBS_SS)" MACRO_LIBS_TT="$(caloundra_gemm_MACRO_LIBS_TT)" \
+	MACRO_LIBS_FF="$(caloundra_gemm_MACRO_LIBS_FF)" \
+	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash -log $(TOP)/logs/handoff_$*.log flow/abstract.tcl
+
+$(HANDOFF)/caloundra_gemm.%: $(TOP)/final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/caloundra_gemm_%.sdc: constraints/caloundra_gemm_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: handoff
+handoff: $(handoff_files)

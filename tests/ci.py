@@ -19,10 +19,10 @@ def signoff(level, checks):
 GROUPS = [
     [
         ("model", ["python3", "model/test_model.py"], 5),
-        ("signoff_caloundra_gemm", signoff("caloundra_gemm", "lock,design,bench,mutants"), 60),
+        ("signoff_caloundra_gemm", signoff("caloundra_gemm", "lock,design,bench,coverage,mutants"), 60),
     ],
     [
-        ("signoff_gemm_tile", signoff("gemm_tile", "lock,design,bench,mutants"), 60),
+        ("signoff_gemm_tile", signoff("gemm_tile", "lock,design,bench,coverage,mutants"), 60),
     ],
     [
         ("flow_gemm_tile", ["make", "flow-ci", "NUM_THREADS={threads}"], 60),

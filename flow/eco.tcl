@@ -1,0 +1,229 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_wire_rc -clock -layer M5
+
+# ROUTED PARASITICS
+# The input is extracted here rather than read from the final SPEF, which a finished ECO has overwritten.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(SPEF_INPUT)
+foreach scene {ss tt ff} {
+  read_spef -corner $scene $::env(SPEF_INPUT)
+}
+
+proc corner_slack {scene side} {
+  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 0]
+  set total 0.0
+  foreach path $paths {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  set worst [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+  return [format "%-5s %-3s WNS %7.1f ps  TNS %9.1f ps  failing endpoints %d" \
+    [expr {$side eq "max" ? "setup" : "hold"}] $scene [get_property $worst slack] $total [llength $paths]]
+}
+
+proc hold_violators {margin} {
+  set ends {}
+  foreach scene {ff tt ss} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      set pin [get_full_name [get_property $path endpoint]]
+      if {![dict exists $ends $pin] || [get_property $path slack] < [dict get $ends $pin]} {
+        dict set ends $pin [get_property $path slack]
+      }
+    }
+  }
+  return $ends
+}
+
+proc timing_summary {channel title} {
+  puts $channel $title
+  foreach {scene side} {ss max tt max ff max ss min tt min ff min} {
+    puts $channel [corner_slack $scene $side]
+  }
+}
+
+# HOLD VIOLATORS BEFORE
+# Repair runs with scan_en free, as in the route stage, and the reports are in the functional mode.
+set report $::env(REPORT_DIR)/6_eco_timing.rpt
+set channel [open $report w]
+set_case_analysis 0 [get_ports scan_en]
+timing_summary $channel "$::env(DESIGN) before the ECO, functional scan_en, extracted parasitics"
+unset_case_analysis [get_ports scan_en]
+
+set margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1.0}]
+set violators [hold_violators $margin]
+puts $channel "hold endpoints under $margin ps at any corner, scan_en free: [dict size $violators]"
+dict for {pin slack} $violators {
+  puts $channel [format "  %7.1f ps  %s" $slack $pin]
+}
+close $channel
+if {[dict size $violators] == 0} {
+  utl::warn FLW 30 "no hold endpoint lies under $margin ps, so the ECO changes nothing"
+}
+
+# STATE BEFORE THE EDITS
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# HOLD REPAIR
+# Fill is taken out so that the buffers find room, and goes back in after legalization.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+
+# Where repair gives up (RSZ-0064), a delay cell goes in front of each endpoint that still misses.
+set delay_cell HB1xp67_ASAP7_75t_R
+set index 0
+dict for {pin slack} [hold_violators 0.0] {
+  if {[llength [get_pins -quiet $pin]] == 0} {
+    utl::warn FLW 36 "hold still misses at port $pin ($slack ps), which takes no delay cell"
+    continue
+  }
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name eco_hold_$index \
+    -net_name eco_hold_net_$index
+  utl::info FLW 31 "delay cell eco_hold_$index in front of $pin ($slack ps)"
+  incr index
+}
+
+# LEGALIZATION
+# Cells that kept their master are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO REROUTE
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed $inst
+  }
+}
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# Every signal wire is taken out and the router starts again from the guides. Started from the
+# database with only the touched nets open, the router assigned tracks for every net over the old
+# wires, stood at 283,000 violations a third into its first pass, and crashed on thousands of untouched
+# nets (pin not visited).
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_eco_congestion.rpt
+set destroyed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set added 0
+foreach inst $changed {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+utl::info FLW 32 "$added cells added, [expr {[llength $changed] - $added}] moved or resized, [dict size $touched] nets touched, $destroyed wires removed"
+
+# FILL
+set fill_cells {}
+foreach vt $::env(VT_LIST) {
+  set tag [dict get $vt_tags $vt]
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# DETAILED ROUTE
+# Fill goes back ahead of the router, as in the route stage, because the decap cells carry M1 shapes.
+set drc_report $::env(REPORT_DIR)/6_eco_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+
+set channel [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+utl::info FLW 33 "detailed route left $violations violations"
+if {![design_is_routed -verbose]} {
+  utl::error FLW 34 "some nets are not routed"
+}
+global_connect
+check_supply_pins
+
+# DATABASE AND DEF
+write_db $::env(ECO_OUTPUT)
+write_db $::env(OUTPUT)
+write_def $::env(DEF_OUTPUT)
+
+# NETLIST
+# Taps, fill and decap cells carry no logic and are left out.
+set physical_cells {}
+foreach vt $::env(VT_LIST) {
+  set tag [dict get $vt_tags $vt]
+  foreach name {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend physical_cells ${name}_ASAP7_75t_$tag
+  }
+}
+write_verilog -remove_cells $physical_cells $::env(NETLIST_OUTPUT)
+
+# EXTRACTION
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(SPEF_OUTPUT)
+foreach scene {ss tt ff} {
+  read_spef -corner $scene $::env(SPEF_OUTPUT)
+}
+
+# TIMING AFTER
+set channel [open $report a]
+puts $channel "ECO: $added cells added, [dict size $touched] nets rerouted, $violations router violations"
+foreach {mode scan_enable} {functional 0 shift-enabled free} {
+  if {$scan_enable eq "free"} {
+    unset_case_analysis [get_ports scan_en]
+  } else {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  timing_summary $channel "$::env(DESIGN) after the ECO, $mode scan_en, extracted parasitics"
+}
+close $channel
+set_case_analysis 0 [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20 >> $report
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+report_design_area
+
+if {$violations > 0} {
+  utl::error FLW 35 "detailed route left $violations violations, listed in $drc_report"
+}
+
+# GDS
+exec $::env(PYTHON) flow/stream_gds.py --def $::env(DEF_OUTPUT) --top $::env(DESIGN) --tech $::env(KLAYOUT_TECH) \
+  --lef {*}$::env(LEFS) --gds {*}$::env(GDS_LIBRARIES) --out $::env(GDS_OUTPUT).tmp >@ stdout 2>@ stderr
+file rename -force $::env(GDS_OUTPUT).tmp $::env(GDS_OUTPUT)
