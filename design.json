@@ -42,7 +42,10 @@
       "+test=reset_reg +seed=5",
       "+test=overrun +seed=6",
       "+test=backpressure +seed=7",
-      "+test=registers +seed=8"
+      "+test=registers +seed=8",
+      "+test=result_hold +seed=9",
+      "+test=buffer_formats +seed=10",
+      "+test=fill_order +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

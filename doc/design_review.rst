@@ -128,3 +128,46 @@ runs are named by their ``+test=`` argument (``tb/caloundra_gemm_tb.sv``).
      - The band is 25 um and holds cells only. The wires run on M6 over tile
        row 0.
      - global route congestion map of the top (not yet run)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave three more
+cases, each worked by hand. We added the test for each and ran it on the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ``res_ready`` held low, a third block could start while the first
+       block's results still wait in result half 0, and its group sums would
+       overwrite them.
+     - serious
+     - Already handled: a block starts only when the results of the block two
+       before it have all been accepted, so the half it writes is free. An
+       assertion in the sequencer checks it in every run.
+     - ``result_hold``
+   * - S2
+     - One pair of format fields served both operand buffers, so two buffers
+       loaded with different formats could only be computed right if the host
+       rewrote FORMAT in the 260 cycles between the two starts.
+     - serious
+     - FORMAT holds A and B formats for each buffer. The sequencer takes the
+       started buffer's fields at block start, and a write changes only
+       blocks that have not started.
+     - ``buffer_formats``
+   * - S3
+     - The order in which two full buffers are computed was tied to buffer
+       numbers (0, 1, 0, 1), so a host that filled buffer 1 first got buffer
+       0's results first, and one that filled only buffer 1 waited forever.
+     - serious
+     - Blocks are computed, and their results sent, in the order in which
+       their buffers became full. STATUS[4] shows the buffer that starts next.
+     - ``fill_order``

@@ -23,12 +23,13 @@ Programming a macro
 
 1. Release ``reg_rst_n`` and ``rst_n`` with both clocks running (at least 8
    cycles of each clock in reset).
-2. Write the macro's id to ID, which also sets VALID, and the formats to
-   FORMAT.
-3. Send the 512 beats of a block for buffer 0 (256 A, 256 B, any order), and
-   then for buffer 1 if a second block follows.
-4. Set CONTROL.RUN. Blocks then run from buffers 0, 1, 0 and so on as each is
-   full, and their results leave on the result port in row-major order.
+2. Write the macro's id to ID, which also sets VALID, and the A and B
+   formats of each buffer to FORMAT.
+3. Send the 512 beats of a block for either buffer (256 A, 256 B, any
+   order), and then for the other buffer if a second block follows.
+4. Set CONTROL.RUN. Blocks then run in the order in which their buffers
+   became full, and their results leave on the result port in the same
+   order, each block in row-major order.
 5. Read FLAGS for the arithmetic flags and OVERRUN, and write ones to clear
    them.
 

@@ -262,11 +262,11 @@ zero on a core reset.
    * - 0x02
      - FORMAT
      - RW
-     - [1:0] A format, [3:2] B format.
+     - [1:0] buffer 0 A format, [3:2] buffer 0 B format, [5:4] buffer 1 A format, [7:6] buffer 1 B format.
    * - 0x03
      - STATUS
      - RO
-     - [1:0] buffer 0 state, [3:2] buffer 1 state, [4] buffer to be computed next.
+     - [1:0] buffer 0 state, [3:2] buffer 1 state, [4] buffer whose block starts next.
    * - 0x04
      - FLAGS
      - RW1C
@@ -287,17 +287,25 @@ result memory, group sums included:
 Block sequencing
 ----------------
 
-Blocks are computed from buffer 0, 1, 0, 1 and so on, beginning with buffer 0
-after a core reset. A block starts when all of these hold:
+Blocks are computed, and their results sent, in the order in which their
+buffers became full. Beats arrive one per cycle, so two buffers never become
+full in the same cycle and the order is always defined. A block starts when
+all of these hold:
 
-- its buffer is full;
+- its buffer is full, and the other buffer is not a full buffer that became
+  full earlier;
 - CONTROL.RUN is set;
 - the previous block has read its last K-step;
 - the results of the block two before it have all been transferred on the
-  result port.
+  result port, so the result half that the block will write is free.
 
-The A and B formats are taken from FORMAT when the block starts and hold for
-the whole block.
+STATUS[4] shows the buffer whose block starts next. It is the full buffer
+that became full first, or, while no buffer waits full, the buffer that did
+not start last (buffer 0 after a core reset).
+
+Each buffer has its own A and B formats in FORMAT. They are taken when the
+buffer's block starts and hold for the whole block. A write to FORMAT
+changes only blocks that have not yet started.
 
 A block reads one K-step per cycle in four groups of 64, with one idle cycle
 after each group, so a block occupies the operand memories for exactly 260
@@ -332,7 +340,11 @@ Requests on one resource
    * - A beat for the buffer whose last K-step is read in the same cycle
      - The buffer is still computing in that cycle: the beat is dropped with OVERRUN.
    * - FORMAT written while a block runs
-     - The running block keeps its formats. Later blocks take the new value.
+     - The running block keeps its formats. Blocks that start later take the new value of their own buffer's fields.
+   * - Both buffers full while a block runs
+     - The buffer that became full first is computed next.
+   * - Result port stalled with two blocks unsent
+     - No block starts until the last beat of the older unsent block has been accepted.
    * - CONTROL.RUN cleared while a block runs
      - The block completes and its results are returned. No further block starts.
    * - ID written while beats for the macro are on the link

@@ -19,12 +19,14 @@ Data flow
 - The load link enters on the west edge. A beat whose id matches the macro's
   programmed id is written into the operand buffer that its header names.
   Every beat leaves on the east edge one cycle later.
-- The sequencer reads one K-step a cycle of a loaded block. A rows enter tile
-  column 0 from the west and move east one tile per cycle. B columns enter
-  tile row 0 from the north and move south one tile per cycle. The rows of
-  tile row ``r`` and the columns of tile column ``c`` are delayed by ``r``
-  and ``c`` cycles at injection, so tile (``r``, ``c``) sees K-step ``k``
-  ``r + c`` cycles after tile (0, 0) does.
+- The sequencer starts blocks in the order in which their buffers became
+  full, with the formats of their own buffer, and reads one K-step a cycle
+  of a loaded block. A rows enter tile column 0 from the west and move east
+  one tile per cycle. B columns enter tile row 0 from the north and move
+  south one tile per cycle. The rows of tile row ``r`` and the columns of
+  tile column ``c`` are delayed by ``r`` and ``c`` cycles at injection, so
+  tile (``r``, ``c``) sees K-step ``k`` ``r + c`` cycles after tile (0, 0)
+  does.
 - Each PE accumulates 64 K-steps into its active accumulator, moves the sum
   into its shadow register in one idle swap cycle, and restarts. This is the
   arrangement of the active-accumulator report ("Kann eine feste aktive Summe

@@ -63,8 +63,7 @@ module caloundra_gemm (
   logic [8:0] id;
   logic       id_valid;
   logic       run;
-  logic [1:0] a_format;
-  logic [1:0] b_format;
+  logic [7:0] format;
   logic [3:0] buffer_state;
   logic       next_buffer;
   logic       overrun;
@@ -88,8 +87,7 @@ module caloundra_gemm (
     .id              (id),
     .id_valid        (id_valid),
     .run             (run),
-    .a_format        (a_format),
-    .b_format        (b_format),
+    .format          (format),
     .buffer_state    (buffer_state),
     .next_buffer     (next_buffer),
     .flag_nan        (|merge_nan),
@@ -176,8 +174,7 @@ module caloundra_gemm (
     .clk            (clk),
     .rst            (core_reset),
     .run            (run),
-    .a_format       (a_format),
-    .b_format       (b_format),
+    .format         (format),
     .buffer_full    (buffer_full),
     .buffer_fill    (buffer_fill),
     .block_written  (block_written),
@@ -347,6 +344,53 @@ module caloundra_gemm (
     .res_data       (res_data),
     .block_read_out (block_read_out)
   );
+
+  // ASSERTIONS
+  // Unsent results are counted from the result port handshake rather than from block_read_out,
+  // so that a result half released too early is caught as well.
+  logic       last_accepted;
+  logic [1:0] unsent_blocks;             // started, last beat not yet accepted
+  logic [1:0] unsent_written [4];        // merged in the column, last beat not yet accepted
+  logic       sent_half;                 // result half of the oldest unsent block
+
+  assign last_accepted = res_valid & res_ready & res_last;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      unsent_blocks <= 2'd0;
+      sent_half <= 1'b0;
+    end
+    else begin
+      unsent_blocks <= unsent_blocks + 2'(start) - 2'(last_accepted);
+      sent_half <= sent_half ^ last_accepted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset && start) begin
+      assert (unsent_blocks < 2'd2)
+        else $error("caloundra_gemm: block started with two blocks unsent");
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_result_check
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        unsent_written[c] <= 2'd0;
+      end
+      else begin
+        unsent_written[c] <= unsent_written[c] + 2'(block_written[c]) - 2'(last_accepted);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_reset && g_merge[c].u_merge.memory_write_enable) begin
+        assert ((unsent_written[c] == 2'd0)
+                || ((unsent_written[c] == 2'd1) && (g_merge[c].u_merge.write_half != sent_half)))
+          else $error("caloundra_gemm: column %0d wrote a result half that holds unsent results", c);
+      end
+    end
+  end
 
   // SCAN
   // The chains are stitched in the layout.

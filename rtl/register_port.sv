@@ -16,8 +16,7 @@ module register_port (
   output logic [8:0]  id,
   output logic        id_valid,
   output logic        run,
-  output logic [1:0]  a_format,
-  output logic [1:0]  b_format,
+  output logic [7:0]  format,            // A and B codes of buffer 0 in [3:0], of buffer 1 in [7:4]
 
   input  logic [3:0]  buffer_state,
   input  logic        next_buffer,
@@ -121,8 +120,7 @@ module register_port (
       id <= 9'd0;
       id_valid <= 1'b0;
       run <= 1'b0;
-      a_format <= 2'd0;
-      b_format <= 2'd0;
+      format <= 8'd0;
     end
     else if (write_strobe) begin
       if (access_address == ADDRESS_ID) begin
@@ -133,8 +131,7 @@ module register_port (
         run <= access_wdata[0];
       end
       if (access_address == ADDRESS_FORMAT) begin
-        a_format <= access_wdata[1:0];
-        b_format <= access_wdata[3:2];
+        format <= access_wdata[7:0];
       end
     end
   end
@@ -158,7 +155,7 @@ module register_port (
     case (access_address)
       ADDRESS_ID:      read_value = {id_valid, 22'd0, id};
       ADDRESS_CONTROL: read_value = {31'd0, run};
-      ADDRESS_FORMAT:  read_value = {28'd0, b_format, a_format};
+      ADDRESS_FORMAT:  read_value = {24'd0, format};
       ADDRESS_STATUS:  read_value = {27'd0, next_buffer, buffer_state};
       ADDRESS_FLAGS:   read_value = {27'd0, flags};
       default:         read_value = 32'd0;

@@ -4,8 +4,7 @@ module sequencer (
   input  logic        rst,
 
   input  logic        run,
-  input  logic [1:0]  a_format,
-  input  logic [1:0]  b_format,
+  input  logic [7:0]  format,            // A and B codes of buffer 0 in [3:0], of buffer 1 in [7:4]
   input  logic [1:0]  buffer_full,
   input  logic [1:0]  buffer_fill,
   input  logic [3:0]  block_written,     // one per tile column
@@ -40,12 +39,22 @@ module sequencer (
   assign free = ~read_active | done;
   assign start = buffer_full[next_buffer] & run & free & ~unread_blocks[1];
 
+  // BLOCK ORDER
+  // Blocks run in the order in which their buffers became full. Only one beat is written a
+  // cycle, so the two buffers never fill together, and a buffer that fills while the other
+  // waits full queues behind it.
   always_ff @(posedge clk) begin
     if (rst) begin
       next_buffer <= 1'b0;
     end
     else if (start) begin
       next_buffer <= ~next_buffer;
+    end
+    else if (buffer_fill[0] & ~buffer_full[1]) begin
+      next_buffer <= 1'b0;
+    end
+    else if (buffer_fill[1] & ~buffer_full[0]) begin
+      next_buffer <= 1'b1;
     end
   end
 
@@ -63,8 +72,8 @@ module sequencer (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      block_a_format <= a_format;
-      block_b_format <= b_format;
+      block_a_format <= next_buffer ? format[5:4] : format[1:0];
+      block_b_format <= next_buffer ? format[7:6] : format[3:2];
     end
   end
 
@@ -207,15 +216,17 @@ module sequencer (
   end
 
   // ASSERTIONS
-  // The beat that fills the next buffer of an idle array is on link_in one cycle before
-  // buffer_fill, so K-step 0 must be read two cycles after buffer_fill.
+  // The beat that fills a buffer of an idle array, with no other buffer waiting full, is on
+  // link_in one cycle before buffer_fill, so K-step 0 must be read two cycles after buffer_fill.
+  logic fill_buffer;
   logic idle_fill;
   logic idle_fill_first;
   logic idle_fill_last;
   logic fill_buffer_first;
   logic fill_buffer_last;
 
-  assign idle_fill = buffer_fill[next_buffer] & run & ~read_active & ~unread_blocks[1];
+  assign fill_buffer = buffer_fill[1];
+  assign idle_fill = (|buffer_fill) & ~buffer_full[~fill_buffer] & run & ~read_active & ~unread_blocks[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,7 +240,7 @@ module sequencer (
   end
 
   always_ff @(posedge clk) begin
-    fill_buffer_first <= next_buffer;
+    fill_buffer_first <= fill_buffer;
     fill_buffer_last <= fill_buffer_first;
   end
 

@@ -255,6 +255,19 @@ module caloundra_gemm_tb;
     return {28'd0, case_meta[slot][1][1:0], case_meta[slot][0][1:0]};
   endfunction
 
+  // FORMAT fields of one buffer, or of both
+  function automatic logic [31:0] buffer_format(input int slot, input bit buffer);
+    return case_format(slot) << (4 * buffer);
+  endfunction
+
+  function automatic logic [31:0] both_formats(input int slot);
+    return buffer_format(slot, 1'b0) | buffer_format(slot, 1'b1);
+  endfunction
+
+  function automatic logic [31:0] random_fields(input bit buffer);
+    return 32'(random32() & 'hf) << (4 * buffer);
+  endfunction
+
   function automatic logic [31:0] case_flags(input int slot);
     return {28'd0, case_meta[slot][2][3:0]};
   endfunction
@@ -385,11 +398,12 @@ module caloundra_gemm_tb;
       link_queue.push_back(load_beats[index]);
   endfunction
 
-  // Two loads merged in random order, each in its own order.
+  // Two loads merged in random order, each in its own order. The first load
+  // fills its buffer first, because blocks run in the order of their fills.
   function automatic void send_interleaved(input beat_t first[$]);
     int taken = 0;
     foreach (load_beats[index]) begin
-      while (taken < first.size() && random_below(2) == 0) begin
+      while (taken < first.size() && (random_below(2) == 0 || index == load_beats.size() - 1)) begin
         link_queue.push_back(first[taken]);
         taken++;
       end
@@ -743,7 +757,7 @@ module caloundra_gemm_tb;
     end
     start_ns = $realtime;
     link_fill_pct = 100;
-    setup_macro(case_format(slot[0]), 1'b0);
+    setup_macro(both_formats(slot[0]), 1'b0);
 
     tag[0] = build_load(slot[0], 1'b0, 1'b1, 4, 3, 0, -1);
     first = load_beats;
@@ -805,8 +819,9 @@ module caloundra_gemm_tb;
 
   // CASES ONE BLOCK AT A TIME
   // Each block runs alone, so FLAGS can be compared with its own case. RUN is
-  // cleared while the block runs and FORMAT is rewritten for the next block,
-  // which the running block must ignore.
+  // cleared while the block runs, and FORMAT is rewritten with the next block's
+  // codes in the other buffer's fields and random codes in the running block's
+  // own, which it must ignore.
   task automatic run_cases(input string names[$]);
     int slot;
     int next_slot;
@@ -821,7 +836,7 @@ module caloundra_gemm_tb;
     link_fill_pct = 10;
     ready_pct = 80;
     case_slot(names[0], slot);
-    setup_macro(case_format(slot), 1'b0);
+    setup_macro(buffer_format(slot, 1'b0) | random_fields(1'b1), 1'b0);
     tag = build_load(slot, 1'b0, 1'b1, 3, 10, 5, -1);
     send_load();
     wait_sent(tag);
@@ -835,7 +850,7 @@ module caloundra_gemm_tb;
       reg_write_word(ADDR_CONTROL, 0);
       if (index + 1 < names.size()) begin
         case_slot(names[index + 1], next_slot);
-        reg_write_word(ADDR_FORMAT, case_format(next_slot));
+        reg_write_word(ADDR_FORMAT, buffer_format(next_slot, !buffer) | random_fields(buffer));
         tag = build_load(next_slot, !buffer, 1'b1, 3, 10, 5, -1);
         send_load();
       end
@@ -855,9 +870,10 @@ module caloundra_gemm_tb;
   endtask
 
   // FORMAT SWITCH BETWEEN BACK-TO-BACK BLOCKS
-  // Both buffers are loaded with RUN clear, and FORMAT is rewritten while the
-  // first block computes, so the second starts in the cycle after the first
-  // read its last K-step with other codes on both operands.
+  // Both buffers are loaded with RUN clear and both buffers' fields hold the
+  // first block's codes. Both are rewritten with the second block's codes
+  // while the first block computes, so the second starts in the cycle after
+  // the first read its last K-step with other codes on both operands.
   task automatic run_format_switches();
     string pairs [3][2];
     int slot [2];
@@ -874,8 +890,10 @@ module caloundra_gemm_tb;
       if (case_format(slot[0]) == case_format(slot[1]))
         fail("the format switch cases share a format");
       reg_read_word(ADDR_STATUS, status);
+      if (pair > 0 && status !== status_word(EMPTY, EMPTY, buffer))
+        fail($sformatf("STATUS reads %h after %s, expected %h", status, pairs[pair - 1][1], status_word(EMPTY, EMPTY, buffer)));
       buffer = status[4];
-      reg_write_word(ADDR_FORMAT, case_format(slot[0]));
+      reg_write_word(ADDR_FORMAT, both_formats(slot[0]));
       tag = build_load(slot[0], buffer, 1'b1, 2, 10, 5, -1);
       first = load_beats;
       void'(build_load(slot[1], !buffer, 1'b1, 2, 10, 5, -1));
@@ -886,7 +904,7 @@ module caloundra_gemm_tb;
       block[0] = expect_block(slot[0]);
       block[1] = expect_block(slot[1]);
       reg_write_word(ADDR_CONTROL, 1);
-      reg_write_word(ADDR_FORMAT, case_format(slot[1]));
+      reg_write_word(ADDR_FORMAT, both_formats(slot[1]));
       wait_offered(block[0]);
       reg_write_word(ADDR_CONTROL, 0);
       wait_blocks(block[1] + 1);
@@ -932,7 +950,7 @@ module caloundra_gemm_tb;
     link_fill_pct = 100;
     ready_pct = 100;
     transfer_limit = 10;
-    setup_macro(case_format(slot[0]), 1'b1);
+    setup_macro(both_formats(slot[0]), 1'b1);
     tag[0] = build_load(slot[0], 1'b0, 1'b1, 2, 5, 0, -1);
     send_load();
     tag[1] = build_load(slot[1], 1'b1, 1'b1, 2, 5, 0, -1);
@@ -1010,7 +1028,7 @@ module caloundra_gemm_tb;
     reg_expect(ADDR_ID, 0, "ID after the core reset");
 
     // Both buffers and every accumulator start clean.
-    setup_macro(case_format(slot[2]), 1'b1);
+    setup_macro(both_formats(slot[2]), 1'b1);
     ready_pct = 70;
     tag[0] = build_load(slot[2], 1'b0, 1'b1, 2, 20, 0, -1);
     send_load();
@@ -1040,7 +1058,7 @@ module caloundra_gemm_tb;
       @(negedge clk);
     reg_expect(ADDR_STATUS, status_word(EMPTY, EMPTY, 0), "STATUS after the reset in the partial loads");
 
-    setup_macro(case_format(slot[0]), 1'b0);
+    setup_macro(both_formats(slot[0]), 1'b0);
     tag[0] = build_load(slot[0], 1'b0, 1'b1, 2, 10, 0, -1);
     first = load_beats;
     tag[1] = build_load(slot[1], 1'b1, 1'b1, 2, 10, 0, -1);
@@ -1084,7 +1102,7 @@ module caloundra_gemm_tb;
       case_slot($sformatf("workload_%0d", index), slot[index]);
     link_fill_pct = 50;
     ready_pct = 60;
-    format = case_format(slot[0]);
+    format = both_formats(slot[0]);
     setup_macro(format, 1'b1);
     tag[0] = build_load(slot[0], 1'b0, 1'b1, 2, 5, 0, -1);
     send_load();
@@ -1191,7 +1209,7 @@ module caloundra_gemm_tb;
       case_slot($sformatf("workload_%0d", index), slot[index]);
     link_fill_pct = 20;
     ready_pct = 100;
-    setup_macro(case_format(slot[0]), 1'b0);
+    setup_macro(both_formats(slot[0]), 1'b0);
 
     // Beats to a full buffer
     tag = build_load(slot[0], 1'b0, 1'b1, 2, 5, 0, -1);
@@ -1273,7 +1291,7 @@ module caloundra_gemm_tb;
     end
     link_fill_pct = 30;
     ready_pct = 0;
-    setup_macro(case_format(slot[0]), 1'b0);
+    setup_macro(both_formats(slot[0]), 1'b0);
     tag = build_load(slot[0], 1'b0, 1'b1, 3, 5, 5, -1);
     first = load_beats;
     void'(build_load(slot[1], 1'b1, 1'b1, 3, 5, 5, -1));
@@ -1354,10 +1372,12 @@ module caloundra_gemm_tb;
     reg_write_word(ADDR_CONTROL, 32'hffff_ffff);
     reg_expect(ADDR_CONTROL, 1, "CONTROL after writing all ones");
     reg_write_word(ADDR_CONTROL, 0);
-    reg_write_word(ADDR_FORMAT, 32'hffff_fff6);
-    reg_expect(ADDR_FORMAT, 32'h6, "FORMAT after writing 6");
+    reg_write_word(ADDR_FORMAT, 32'hffff_ff6c);
+    reg_expect(ADDR_FORMAT, 32'h6c, "FORMAT after writing 6c");
+    reg_write_word(ADDR_FORMAT, 32'hffff_ff93);
+    reg_expect(ADDR_FORMAT, 32'h93, "FORMAT after writing 93");
     reg_write_word(ADDR_FORMAT, 32'hffff_ffff);
-    reg_expect(ADDR_FORMAT, 32'hf, "FORMAT after writing all ones");
+    reg_expect(ADDR_FORMAT, 32'hff, "FORMAT after writing all ones");
     reg_write_word(ADDR_STATUS, 32'hffff_ffff);
     reg_expect(ADDR_STATUS, 0, "STATUS after a write");
     reg_write_word(ADDR_FLAGS, 32'hffff_ffff);
@@ -1365,7 +1385,7 @@ module caloundra_gemm_tb;
 
     // Buffer states while loading
     macro_id = 9'h1c3;
-    setup_macro(case_format(slot[0]), 1'b0);
+    setup_macro(both_formats(slot[0]), 1'b0);
     link_fill_pct = 20;
     tag[0] = build_load(slot[0], 1'b0, 1'b1, 2, 10, 5, -1);
     first = load_beats;
@@ -1412,6 +1432,230 @@ module caloundra_gemm_tb;
     check_flags(case_flags(slot[0]) | case_flags(slot[1]), "FLAGS after both blocks");
   endtask
 
+  // RESULT HALF HELD
+  // Block 0 waits on the port while block 1 computes into the other half, and
+  // the host refills buffer 0 with block 2. The port then takes 63 beats and
+  // holds the last one, so block 2 must still be waiting full: its start needs
+  // the half that block 0 occupies until that beat has been taken.
+  task automatic test_result_hold();
+    string names [3];
+    int slot [3];
+    int block [3];
+    int tag;
+    int waited;
+    beat_t first[$];
+    logic [31:0] format;
+    logic [31:0] flags;
+
+    names = '{"wide_exponent", "fmt_e4m3_e5m2", "cancel"};
+    for (int index = 0; index < 3; index++)
+      case_slot(names[index], slot[index]);
+    if (case_format(slot[2]) != case_format(slot[0]))
+      fail("blocks 0 and 2 of the result hold differ in format");
+    link_fill_pct = 30;
+    ready_pct = 0;
+    format = buffer_format(slot[0], 1'b0) | buffer_format(slot[1], 1'b1);
+    setup_macro(format, 1'b0);
+    tag = build_load(slot[0], 1'b0, 1'b1, 2, 5, 5, -1);
+    first = load_beats;
+    void'(build_load(slot[1], 1'b1, 1'b1, 2, 5, 5, -1));
+    send_interleaved(first);
+    wait_link_idle();
+    block[0] = expect_block(slot[0]);
+    block[1] = expect_block(slot[1]);
+    reg_write_word(ADDR_CONTROL, 1);
+
+    // Refill buffer 0 once block 0 has read it out
+    wait_offered(block[0]);
+    tag = build_load(slot[2], 1'b0, 1'b1, 2, 5, 5, -1);
+    send_load();
+    block[2] = expect_block(slot[2]);
+    wait_sent(tag);
+    repeat (400)
+      @(negedge clk);
+    reg_expect(ADDR_STATUS, status_word(FULL, EMPTY, 0), "STATUS with block 2 waiting and res_ready low");
+    if (transfers != 0)
+      fail($sformatf("%0d result beats taken while res_ready was low", transfers));
+
+    // Take all but the last beat of block 0
+    transfer_limit = 63;
+    ready_pct = 100;
+    waited = 0;
+    while (transfers < 63 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (transfers != 63)
+      fail($sformatf("%0d beats of block 0 taken, expected 63", transfers));
+    for (int index = 0; index < 8; index++)
+      reg_expect(ADDR_STATUS, status_word(FULL, EMPTY, 0), "STATUS with the last beat of block 0 held");
+    if (blocks_done != 0 || block_offered[block[2]])
+      fail("block 0 was not held at its last beat");
+
+    // Release the last beat
+    transfer_limit = -1;
+    ready_pct = 70;
+    while (blocks_done == 0)
+      @(negedge clk);
+    reg_expect(ADDR_STATUS, status_word(COMPUTING, EMPTY, 1), "STATUS after the last beat of block 0 was taken");
+    wait_blocks(block[2] + 1);
+    waited = block_offer_cycle[block[2]] - block_last_cycle[block[0]];
+    if (waited <= FIRST_RESULT)
+      fail($sformatf("block 2 offered its first beat %0d cycles after the last beat of block 0 was taken, expected more than %0d",
+                     waited, FIRST_RESULT));
+    flags = case_flags(slot[0]) | case_flags(slot[1]) | case_flags(slot[2]);
+    check_flags(flags, "FLAGS after the held blocks");
+  endtask
+
+  // FORMATS OF EACH BUFFER
+  // Two blocks of different formats are loaded with RUN clear, and one FORMAT
+  // write sets both buffers. Then FORMAT is rewritten while a block computes:
+  // that block keeps its codes, and the next block of each buffer takes the
+  // new ones.
+  task automatic test_buffer_formats();
+    string names [3];
+    int slot [3];
+    int block;
+    int tag;
+    beat_t first[$];
+    logic [31:0] flags;
+
+    names = '{"fmt_bf16_e4m3", "fmt_e4m3_e5m2", "fmt_e5m2_bf16"};
+    for (int index = 0; index < 3; index++)
+      case_slot(names[index], slot[index]);
+    for (int index = 0; index < 3; index++)
+      if (case_format(slot[index]) == case_format(slot[(index + 1) % 3]))
+        fail("the buffer format cases share a format");
+    link_fill_pct = 20;
+    ready_pct = 80;
+
+    // Both buffers set by one write
+    setup_macro(0, 1'b0);
+    tag = build_load(slot[0], 1'b0, 1'b1, 2, 10, 5, -1);
+    first = load_beats;
+    void'(build_load(slot[1], 1'b1, 1'b1, 2, 10, 5, -1));
+    send_interleaved(first);
+    wait_link_idle();
+    reg_expect(ADDR_STATUS, status_word(FULL, FULL, 0), "STATUS with both buffers loaded");
+    reg_write_word(ADDR_FORMAT, buffer_format(slot[0], 1'b0) | buffer_format(slot[1], 1'b1));
+    void'(expect_block(slot[0]));
+    block = expect_block(slot[1]);
+    reg_write_word(ADDR_CONTROL, 1);
+    wait_blocks(block + 1);
+    flags = case_flags(slot[0]) | case_flags(slot[1]);
+    check_flags(flags, $sformatf("FLAGS after %s and %s", names[0], names[1]));
+
+    // Buffer 1's fields keep the last pair's codes until buffer 0's block has
+    // started, and buffer 0's are then rewritten for its next block.
+    reg_write_word(ADDR_CONTROL, 0);
+    tag = build_load(slot[2], 1'b0, 1'b1, 2, 10, 5, -1);
+    first = load_beats;
+    void'(build_load(slot[0], 1'b1, 1'b1, 2, 10, 5, -1));
+    send_interleaved(first);
+    wait_link_idle();
+    reg_write_word(ADDR_FORMAT, buffer_format(slot[2], 1'b0) | buffer_format(slot[1], 1'b1));
+    void'(expect_block(slot[2]));
+    void'(expect_block(slot[0]));
+    reg_write_word(ADDR_CONTROL, 1);
+    reg_write_word(ADDR_FORMAT, buffer_format(slot[1], 1'b0) | buffer_format(slot[0], 1'b1));
+    reg_expect(ADDR_STATUS, status_word(COMPUTING, FULL, 1), $sformatf("STATUS after FORMAT was written under %s", names[2]));
+
+    // The next block of buffer 0 takes the rewritten codes.
+    wait_offered(block + 1);
+    tag = build_load(slot[1], 1'b0, 1'b1, 2, 10, 5, -1);
+    send_load();
+    block = expect_block(slot[1]);
+    wait_blocks(block + 1);
+    flags = case_flags(slot[0]) | case_flags(slot[1]) | case_flags(slot[2]);
+    check_flags(flags, "FLAGS after the buffer format blocks");
+  endtask
+
+  // FILL ORDER
+  task automatic send_beats(input beat_t beats[$], input int from, input int to);
+    for (int index = from; index < to && index < beats.size(); index++)
+      link_queue.push_back(beats[index]);
+  endtask
+
+  task automatic test_fill_order();
+    int slot [4];
+    int block;
+    int tag [2];
+    beat_t first[$];
+    beat_t second[$];
+    logic [31:0] flags;
+
+    for (int index = 0; index < 4; index++)
+      case_slot($sformatf("workload_%0d", index), slot[index]);
+    link_fill_pct = 20;
+    ready_pct = 90;
+    setup_macro(both_formats(slot[0]), 1'b0);
+    reg_expect(ADDR_STATUS, status_word(EMPTY, EMPTY, 0), "STATUS after reset");
+
+    // Buffer 1 fills first after reset
+    tag[1] = build_load(slot[0], 1'b1, 1'b1, 2, 10, 5, -1);
+    first = load_beats;
+    tag[0] = build_load(slot[1], 1'b0, 1'b1, 2, 10, 5, -1);
+    second = load_beats;
+    for (int index = 0; index < first.size(); index++) begin
+      link_queue.push_back(first[index]);
+      if (index < 200)
+        link_queue.push_back(second[index]);
+    end
+    wait_sent(tag[1]);
+    wait_link_idle();
+    reg_expect(ADDR_STATUS, status_word(LOADING, FULL, 1), "STATUS with buffer 1 full and buffer 0 loading");
+    send_beats(second, 200, second.size());
+    wait_sent(tag[0]);
+    reg_expect(ADDR_STATUS, status_word(FULL, FULL, 1), "STATUS with buffer 1 filled ahead of buffer 0");
+    block = expect_block(slot[0]);
+    void'(expect_block(slot[1]));
+    reg_write_word(ADDR_CONTROL, 1);
+    reg_expect(ADDR_STATUS, status_word(FULL, COMPUTING, 0), "STATUS with buffer 1 computing and buffer 0 full");
+    wait_offered(block);
+    reg_expect(ADDR_STATUS, status_word(COMPUTING, EMPTY, 1), "STATUS with buffer 0 computing after buffer 1");
+    wait_blocks(block + 2);
+    reg_expect(ADDR_STATUS, status_word(EMPTY, EMPTY, 1), "STATUS after buffer 1 and buffer 0");
+
+    // Buffer 1 alone, with RUN set
+    tag[1] = build_load(slot[2], 1'b1, 1'b1, 2, 10, 5, -1);
+    send_load();
+    block = expect_block(slot[2]);
+    wait_sent(tag[1]);
+    reg_expect(ADDR_STATUS, status_word(EMPTY, COMPUTING, 0), "STATUS with buffer 1 computing alone");
+    wait_blocks(block + 1);
+    reg_expect(ADDR_STATUS, status_word(EMPTY, EMPTY, 0), "STATUS after buffer 1 alone");
+
+    // Buffer 1 again, with RUN clear, so STATUS[4] turns to the full buffer
+    reg_write_word(ADDR_CONTROL, 0);
+    tag[1] = build_load(slot[3], 1'b1, 1'b1, 2, 10, 5, -1);
+    send_load();
+    wait_sent(tag[1]);
+    reg_expect(ADDR_STATUS, status_word(EMPTY, FULL, 1), "STATUS with buffer 1 full and buffer 0 empty");
+    block = expect_block(slot[3]);
+    reg_write_word(ADDR_CONTROL, 1);
+    wait_blocks(block + 1);
+    reg_expect(ADDR_STATUS, status_word(EMPTY, EMPTY, 0), "STATUS after buffer 1 twice");
+
+    // Buffer 1 runs while buffer 0 is still loading.
+    tag[0] = build_load(slot[1], 1'b0, 1'b1, 2, 10, 5, -1);
+    first = load_beats;
+    send_beats(first, 0, 300);
+    tag[1] = build_load(slot[0], 1'b1, 1'b1, 2, 10, 5, -1);
+    send_load();
+    block = expect_block(slot[0]);
+    wait_sent(tag[1]);
+    reg_expect(ADDR_STATUS, status_word(LOADING, COMPUTING, 0), "STATUS with buffer 1 computing and buffer 0 loading");
+    send_beats(first, 300, first.size());
+    void'(expect_block(slot[1]));
+    wait_blocks(block + 2);
+    reg_expect(ADDR_STATUS, status_word(EMPTY, EMPTY, 1), "STATUS after the last fill order blocks");
+
+    flags = 0;
+    for (int index = 0; index < 4; index++)
+      flags |= case_flags(slot[index]);
+    check_flags(flags, "FLAGS after the fill order blocks");
+  endtask
+
   // WATCHDOG
   // The limit is counted in core cycles, with room for register accesses,
   // which follow reg_clk whatever the core clock is.
@@ -1450,6 +1694,9 @@ module caloundra_gemm_tb;
       "overrun":      test_overrun();
       "backpressure": test_backpressure();
       "registers":    test_registers();
+      "result_hold":  test_result_hold();
+      "buffer_formats": test_buffer_formats();
+      "fill_order":   test_fill_order();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
