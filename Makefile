@@ -117,7 +117,7 @@ $(BUILD)/%/2_3_scan.odb: $(BUILD)/%/stamps/scan
 
 # PLACEMENT
 $(BUILD)/%/stamps/place: $(BUILD)/%/2_3_scan.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $($*_SDC_FUNC),\
+	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/common.tcl $($*_SDC_FUNC),\
 	  $($*_PLACE_DENSITY) $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(MAX_SLVT_PCT) $($*_SCAN_CHAINS))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
@@ -235,3 +235,14 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and every project check passed"
+
+# IR SOURCES
+# Sign-off feeds the top at bumps on M9 and the tile at the via stacks that the top's M8 straps drop on
+# its M5 straps. The points are written from both grids into committed files that the configurations
+# include; rerun this after a change to either grid.
+BUMP_PITCH ?= 57.6
+
+.PHONY: ir-sources
+ir-sources: $(TOP)/2_2_pdn.odb $(TILE)/2_2_pdn.odb
+	$(OPENROAD) -python -exit -threads 1 -no_splash flow/ir_sources.py --top $(TOP)/2_2_pdn.odb --tile $(TILE)/2_2_pdn.odb \
+	  --bump-pitch $(BUMP_PITCH) --top-out signoff/caloundra_gemm.sources.toml --tile-out signoff/gemm_tile.sources.toml

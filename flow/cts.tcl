@@ -7,6 +7,8 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # M5, so it is estimated with M5's resistance instead.
 set_wire_rc -clock -layer M5
 
+source flow/clock_root.tcl
+
 # MEMORY CLOCK PINS
 # The tree builder would put the memories on the tiles' macro tree, which is balanced to the flops
 # inside the tiles and clocks a memory well before the top's own flops. Their clock pins are taken
@@ -28,26 +30,33 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 # Dummy loads are left out because the tree builder stops with CTS-0118 on the inverter it picks for
 # them (CKINVDCx9p33), although the database holds that master.
-set clock_buffer BUFx12f_ASAP7_75t_$first_tag
+set clock_tag [dict get $vt_tags $::env(CLOCK_VT)]
+set clock_buffer BUFx12f_ASAP7_75t_$clock_tag
 repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer BUFx8_ASAP7_75t_$first_tag] \
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer BUFx8_ASAP7_75t_$clock_tag] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $leaves $net]} {
+      dict set leaves $net [list [clock_root_port $net] [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+    }
+  }
+}
 foreach entry $memory_pins {
   lassign $entry pin root
   set memory_box [[$pin getInst] getBBox]
   set memory_x [expr {([$memory_box xMin] + [$memory_box xMax]) / 2}]
   set memory_y [expr {([$memory_box yMin] + [$memory_box yMax]) / 2}]
   set best ""
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+  dict for {net leaf} $leaves {
+    lassign $leaf leaf_root x y
+    if {$leaf_root ne $root} {
       continue
     }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || ![regexp "^(clknet(_\\d+)+_)?${root}\$" [$net getName]]} {
-      continue
-    }
-    set distance [expr {abs([[$inst getBBox] xMin] - $memory_x) + abs([[$inst getBBox] yMin] - $memory_y)}]
+    set distance [expr {abs($x - $memory_x) + abs($y - $memory_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -89,17 +98,7 @@ write_db $::env(OUTPUT)
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
-proc corner_slack {scene side} {
-  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0]
-  set total 0.0
-  foreach path $paths {
-    set total [expr {$total + [get_property $path slack]}]
-  }
-  set worst [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1]
-  return [format "%-5s %-3s WNS %7.1f ps  TNS %9.1f ps  failing endpoints %d" \
-    [expr {$side eq "max" ? "setup" : "hold"}] $scene [get_property $worst slack] $total [llength $paths]]
-}
+source flow/timing_summary.tcl
 
 set report $::env(REPORT_DIR)/4_cts_timing.rpt
 set channel [open $report w]

@@ -83,17 +83,7 @@ foreach scene {ss tt ff} {
 }
 
 # TIMING AT EVERY CORNER
-proc corner_slack {scene side} {
-  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0]
-  set total 0.0
-  foreach path $paths {
-    set total [expr {$total + [get_property $path slack]}]
-  }
-  set worst [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1]
-  return [format "%-5s %-3s WNS %7.1f ps  TNS %9.1f ps  failing endpoints %d" \
-    [expr {$side eq "max" ? "setup" : "hold"}] $scene [get_property $worst slack] $total [llength $paths]]
-}
+source flow/timing_summary.tcl
 
 set report $::env(REPORT_DIR)/5_route_timing.rpt
 foreach {mode scan_enable} {functional 0 shift-enabled free} {

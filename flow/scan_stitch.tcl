@@ -1,34 +1,6 @@
-set stitch_block [ord::get_db_block]
+source flow/clock_root.tcl
 
-proc scan_clock_root {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
+set stitch_block [ord::get_db_block]
 
 proc scan_location {inst} {
   set box [$inst getBBox]
@@ -113,6 +85,27 @@ proc scan_port_driver {port_name} {
   utl::error FLW 63 "scan stitch: $port_name has no driver"
 }
 
+# The chain's end reaches its output port through an AND with the scan enable, so that scan_out stays
+# low outside shift, as the RTL ties it, and is never unknown after a reset.
+proc scan_output_gate {tail port_name} {
+  global stitch_block first_tag
+  set enable [$stitch_block findNet scan_enable]
+  if {$enable eq "NULL"} {
+    utl::error FLW 72 "scan stitch: no scan_enable net"
+  }
+  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_$first_tag]
+  set name "scan_output_gate_[regsub -all {[^A-Za-z0-9]} $port_name _]"
+  set gate [odb::dbInst_create $stitch_block $master $name]
+  lassign [scan_location_of_port [$stitch_block findBTerm $port_name]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $tail
+  [$gate findITerm B] connect $enable
+  set net [scan_new_net "${name}_net"]
+  [$gate findITerm Y] connect $net
+  return $net
+}
+
 proc scan_move {iterm net} {
   $iterm disconnect
   $iterm connect $net
@@ -149,7 +142,7 @@ foreach inst [$stitch_block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [scan_clock_root [[$inst findITerm CLK] getNet]]
+  set root [clock_root_port [[$inst findITerm CLK] getNet]]
   if {$root eq ""} {
     utl::error FLW 64 "scan stitch: the clock of [$inst getName] reaches no port"
   }
@@ -201,7 +194,7 @@ switch $::env(SCAN_CHAINS) {
     lassign [scan_location_of_port [$stitch_block findBTerm scan_in]] x y
     set flops [scan_not_last [scan_order [dict get $scan_flops clk] $band $y] $first_stages]
     set tail [scan_link $head $flops]
-    scan_move [scan_port_driver scan_out] $tail
+    scan_move [scan_port_driver scan_out] [scan_output_gate $tail scan_out]
     lappend chain_report [list 0 clk [llength $flops] 0]
   }
   tiles {
@@ -217,21 +210,30 @@ switch $::env(SCAN_CHAINS) {
       utl::error FLW 67 "scan stitch: found [dict size $tiles] tiles, not 16"
     }
 
-    # Each of the top's clk flops joins the chain of the nearest tile.
-    set shares [dict create]
-    foreach flop [dict get $scan_flops clk] {
+    # The top's clk flops are shared out evenly. Pairs of flop and tile are taken nearest first, and a
+    # flop joins that tile's chain while the chain has room.
+    set top_flops [dict get $scan_flops clk]
+    set room [expr {([llength $top_flops] + 15) / 16}]
+    set pairs {}
+    foreach flop $top_flops {
       lassign [scan_location $flop] x y
-      set best -1
-      set best_distance 0
       dict for {chain tile} $tiles {
         lassign [scan_location $tile] tile_x tile_y
-        set distance [expr {abs($x - $tile_x) + abs($y - $tile_y)}]
-        if {$best < 0 || $distance < $best_distance} {
-          set best $chain
-          set best_distance $distance
-        }
+        lappend pairs [list [expr {abs($x - $tile_x) + abs($y - $tile_y)}] $chain $flop]
       }
-      dict lappend shares $best $flop
+    }
+    set shares [dict create]
+    set taken [dict create]
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance chain flop
+      if {[dict exists $taken $flop]} {
+        continue
+      }
+      if {[dict exists $shares $chain] && [llength [dict get $shares $chain]] >= $room} {
+        continue
+      }
+      dict lappend shares $chain $flop
+      dict set taken $flop 1
     }
 
     for {set chain 0} {$chain < 16} {incr chain} {
@@ -257,7 +259,7 @@ switch $::env(SCAN_CHAINS) {
     lassign [scan_location_of_port [$stitch_block findBTerm {scan_in[16]}]] x y
     set flops [scan_not_last [scan_order [dict get $scan_flops reg_clk] $band $y] $first_stages]
     set tail [scan_link $head $flops]
-    scan_move [scan_port_driver {scan_out[16]}] $tail
+    scan_move [scan_port_driver {scan_out[16]}] [scan_output_gate $tail {scan_out[16]}]
     lappend chain_report [list 16 reg_clk [llength $flops] 0]
 
     set others [lsearch -all -inline -not -exact [dict keys $scan_flops] clk]

@@ -1,4 +1,4 @@
-include = "signoff/caloundra_gemm.limits.toml"
+include = ["signoff/caloundra_gemm.limits.toml", "signoff/caloundra_gemm.sources.toml"]
 design = "design.json"
 
 # The tile's views. Early runs point them at the estimate views of the placed tile with -D.

@@ -1,4 +1,4 @@
-include = "signoff/gemm_tile.limits.toml"
+include = ["signoff/gemm_tile.limits.toml", "signoff/gemm_tile.sources.toml"]
 design = "designs/gemm_tile.json"
 
 [files]
