@@ -152,7 +152,7 @@ clean-tile:
 
 include flow/top.mk
 include flow/route.mk
--include flow/scripts.mk flow/scripts_power.mk flow/scripts_sim.mk
+include flow/scripts.mk flow/scripts_power.mk flow/scripts_sim.mk
 
 # CI
 # The floorplan check runs on the placed tile, and once more on a copy with one pin moved to the wrong

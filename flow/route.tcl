@@ -14,16 +14,17 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR
 
 # TIMING REPAIR ON ROUTED ESTIMATES
 # scan_en is left free during repair, as after the tree, so that shift paths keep their hold repair.
+# The routing is redone whole after repair: incremental global routing ran a top's edge usage below
+# zero during repair (GRT-0228).
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt -verbose
 
 # ANTENNAS
 # The ASAP7 technology LEF defines no antenna rules, so check_antennas has nothing to judge and no

@@ -1,0 +1,293 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+
+proc fail {message} {
+  puts "abutment $::corner: FAIL $message"
+  exit 1
+}
+
+if {$corner ni {ss tt ff}} {
+  fail "CORNER must be ss, tt or ff"
+}
+
+foreach name {TOP_LEF TOP_LIB MEMORY_LIBS SDC OUTPUT_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+foreach file [list {*}$::env(MEMORY_LIBS) $::env(SDC)] {
+  if {![file readable $file]} {
+    fail "$file does not exist"
+  }
+}
+foreach file [list $::env(TOP_LEF) $::env(TOP_LIB)] {
+  if {![file readable $file]} {
+    fail "$file does not exist, so the top's views are not built yet"
+  }
+}
+file mkdir $::env(OUTPUT_DIR)
+set output $::env(OUTPUT_DIR)/$corner
+
+# ABSTRACT
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $::env(TOP_LEF)
+set master [[ord::get_db] findMaster caloundra_gemm]
+if {$master eq "NULL"} {
+  fail "$::env(TOP_LEF) holds no macro caloundra_gemm"
+}
+set width [$master getWidth]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Shapes of a pin as {layer low high edge}, with low and high along the edge in micrometres and edge
+# one of west, east or inside.
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set edge inside
+      if {[$box xMin] == 0} {
+        set edge west
+      } elseif {[$box xMax] == $::width} {
+        set edge east
+      }
+      lappend shapes [list [$layer getName] [format %.3f [expr {double([$box yMin]) / $::unit}]] \
+        [format %.3f [expr {double([$box yMax]) / $::unit}]] $edge]
+    }
+  }
+  return [lsort $shapes]
+}
+
+# PINS
+# Placed side by side, the east macro's link_in_X meets the west macro's link_out_X only if both
+# pins have the same shapes along the shared edge.
+set inputs {}
+set outputs {}
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  if {[regexp {^link_in_(.*)$} $name -> signal]} {
+    dict set inputs $signal $mterm
+  } elseif {[regexp {^link_out_(.*)$} $name -> signal]} {
+    dict set outputs $signal $mterm
+  }
+}
+
+set failures {}
+set channel [open $output.rpt w]
+puts $channel "abutment at $corner: caloundra_gemm from $::env(TOP_LEF) and $::env(TOP_LIB)"
+puts $channel [format "macro width %.3f um, %d link inputs, %d link outputs" \
+  [expr {double($width) / $unit}] [dict size $inputs] [dict size $outputs]]
+
+set mismatched {}
+if {[dict size $inputs] == 0} {
+  lappend failures "no link_in pins"
+}
+foreach signal [lsort -dictionary [lsort -unique [concat [dict keys $inputs] [dict keys $outputs]]]] {
+  if {![dict exists $inputs $signal] || ![dict exists $outputs $signal]} {
+    lappend mismatched "$signal has no partner"
+    continue
+  }
+  set west [pin_shapes [dict get $inputs $signal]]
+  set east [pin_shapes [dict get $outputs $signal]]
+  set west_edge [lsort -unique [lmap shape $west {lindex $shape 3}]]
+  set east_edge [lsort -unique [lmap shape $east {lindex $shape 3}]]
+  if {$west_edge ne "west" || $east_edge ne "east"} {
+    lappend mismatched "link_in_$signal on $west_edge, link_out_$signal on $east_edge"
+    continue
+  }
+  set west_tracks [lmap shape $west {lrange $shape 0 2}]
+  set east_tracks [lmap shape $east {lrange $shape 0 2}]
+  if {$west_tracks ne $east_tracks} {
+    lappend mismatched "link_in_$signal at {$west_tracks}, link_out_$signal at {$east_tracks}"
+  }
+}
+puts $channel "pins that do not meet across the edge: [llength $mismatched]"
+foreach item [lrange $mismatched 0 19] {
+  puts $channel "  $item"
+}
+if {[llength $mismatched] > 0} {
+  lappend failures "link pins that do not meet: [llength $mismatched], first: [lindex $mismatched 0]"
+}
+
+# PAIR OF MACROS
+# The west macro takes the pair's inputs and drives the east macro's link inputs, and the east macro
+# takes every other input and drives the pair's outputs. The pair's ports are the macro's own, so
+# the functional SDC reads unchanged. Both clock pins hang on the one clk port, so the pair carries
+# no skew between neighbours.
+set suffix [dict get {ss SS tt TT ff FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
+    lassign [split $group _] kind release
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${suffix}_nldm_$release
+  }
+}
+foreach lib $::env(MEMORY_LIBS) {
+  read_liberty $lib
+}
+read_liberty $::env(TOP_LIB)
+set model [lindex [get_lib_cells */caloundra_gemm] 0]
+if {$model eq ""} {
+  fail "$::env(TOP_LIB) holds no cell caloundra_gemm"
+}
+
+# The model lists the supply pins as plain inputs, and they are left out.
+set ports {}
+set declarations {}
+set wires {}
+set west_pins {}
+set east_pins {}
+set iterator [$model liberty_port_iterator]
+while {[$iterator has_next]} {
+  set port [$iterator next]
+  set name [get_name $port]
+  set direction [sta::liberty_port_direction $port]
+  if {$direction ni {input output} || $name in {VDD VSS}} {
+    continue
+  }
+  set range ""
+  if {[$port is_bus]} {
+    set bits {}
+    set members [$port member_iterator]
+    while {[$members has_next]} {
+      regexp {\[(\d+)\]$} [get_name [$members next]] -> bit
+      lappend bits $bit
+    }
+    $members finish
+    set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
+  }
+  lappend ports $name
+  lappend declarations "  $direction $range$name;"
+  if {[regexp {^link_out_(.*)$} $name -> signal]} {
+    lappend wires "  wire ${range}link_$signal;"
+    lappend west_pins ".$name\(link_$signal\)"
+    lappend east_pins ".$name\($name\)"
+  } elseif {[regexp {^link_in_(.*)$} $name -> signal]} {
+    lappend west_pins ".$name\($name\)"
+    lappend east_pins ".$name\(link_$signal\)"
+  } elseif {$direction eq "input"} {
+    lappend west_pins ".$name\($name\)"
+    lappend east_pins ".$name\($name\)"
+  } else {
+    lappend east_pins ".$name\($name\)"
+  }
+}
+$iterator finish
+
+set pair $output.v
+set netlist [open $pair w]
+puts $netlist "module caloundra_gemm_pair ([join $ports {, }]);"
+puts $netlist [join $declarations \n]
+puts $netlist [join $wires \n]
+puts $netlist "  caloundra_gemm west ([join $west_pins {, }]);"
+puts $netlist "  caloundra_gemm east ([join $east_pins {, }]);"
+puts $netlist "endmodule"
+close $netlist
+
+read_verilog $pair
+link_design caloundra_gemm_pair
+set ::clock_tree_built 1
+sta::redirect_string_begin
+set failed [catch {read_sdc $::env(SDC)} message]
+set sdc_log [sta::redirect_string_end]
+puts -nonewline $sdc_log
+if {$failed} {
+  fail "reading $::env(SDC): $message"
+}
+set misses [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $sdc_log]
+if {[llength $misses] > 0} {
+  fail "$::env(SDC) queries objects that do not exist in the pair: [lindex $misses 0]"
+}
+set_propagated_clock [all_clocks]
+
+# LINK TIMING
+# Each east link input is driven by its west partner alone, so its slack is the link's.
+proc slack_value {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return ""
+  }
+  return $value
+}
+
+set setup_worst ""
+set hold_worst ""
+set unconstrained {}
+set setup_failing {}
+set hold_failing {}
+foreach pin [get_pins east/link_in_*] {
+  set name [get_full_name $pin]
+  set setup [slack_value $pin slack_max]
+  set hold [slack_value $pin slack_min]
+  if {$setup eq "" || $hold eq ""} {
+    lappend unconstrained $name
+    continue
+  }
+  if {$setup_worst eq "" || $setup < $setup_worst} {
+    set setup_worst $setup
+    set setup_pin $name
+  }
+  if {$hold_worst eq "" || $hold < $hold_worst} {
+    set hold_worst $hold
+    set hold_pin $name
+  }
+  if {$setup < 0} {
+    lappend setup_failing $name
+  }
+  if {$hold < 0} {
+    lappend hold_failing $name
+  }
+}
+
+set out_max ""
+set out_min ""
+foreach pin [get_pins west/link_out_*] {
+  foreach edge {rise fall} {
+    set late [slack_value $pin arrival_max_$edge]
+    set early [slack_value $pin arrival_min_$edge]
+    if {$late ne "" && ($out_max eq "" || $late > $out_max)} {
+      set out_max $late
+    }
+    if {$early ne "" && ($out_min eq "" || $early < $out_min)} {
+      set out_min $early
+    }
+  }
+}
+
+puts $channel "link pins timed: [expr {[llength [get_pins east/link_in_*]] - [llength $unconstrained]}], without a check: [llength $unconstrained]"
+if {$out_max ne ""} {
+  puts $channel [format "west clock to link_out: %.1f to %.1f ps" $out_min $out_max]
+}
+if {$setup_worst ne ""} {
+  puts $channel [format "setup: worst slack %.1f ps at %s, %d pins failing" $setup_worst $setup_pin [llength $setup_failing]]
+  puts $channel [format "hold:  worst slack %.1f ps at %s, %d pins failing" $hold_worst $hold_pin [llength $hold_failing]]
+}
+close $channel
+
+if {[llength [get_pins east/link_in_*]] == 0} {
+  lappend failures "no link pins in the pair"
+}
+if {[llength $unconstrained] > 0} {
+  lappend failures "[llength $unconstrained] link inputs without a setup or hold check, first: [lindex $unconstrained 0]"
+}
+if {[llength $setup_failing] > 0} {
+  lappend failures [format "setup misses by %.1f ps at %s" [expr {-$setup_worst}] $setup_pin]
+}
+if {[llength $hold_failing] > 0} {
+  lappend failures [format "hold misses by %.1f ps at %s" [expr {-$hold_worst}] $hold_pin]
+}
+
+report_checks -path_delay max -through [get_pins west/link_out_*] -to [get_pins east/link_in_*] \
+  -fields {slew cap} -digits 1 > $output.paths
+report_checks -path_delay min -through [get_pins west/link_out_*] -to [get_pins east/link_in_*] \
+  -fields {slew cap} -digits 1 >> $output.paths
+
+set channel [open $output.rpt a]
+if {[llength $failures] > 0} {
+  puts $channel "abutment $corner: FAIL [join $failures {; }]"
+} else {
+  puts $channel "abutment $corner: PASS"
+}
+close $channel

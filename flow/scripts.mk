@@ -1,0 +1,191 @@
+# TIMING SCRIPTS
+# Each script runs one tool run a corner, three runs at a time on one thread each, and writes a
+# report under build/scripts that ends in its verdict. A run that stops early leaves a FAIL line
+# in its log, which the verdict takes up.
+SCRIPTS = $(BUILD)/scripts
+SCRIPT_CORNERS = ss tt ff
+SCRIPT_JOBS ?= 3
+STA ?= sta
+SCRIPT_SDC ?= constraints/caloundra_gemm_func.sdc
+script_memory_libs = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+# INPUTS
+# A level's final.v serves where the flow has written one, and otherwise a netlist is written here
+# from its final.odb.
+final_netlist = $(if $(wildcard $(BUILD)/$(1)/final.v),$(BUILD)/$(1)/final.v,$(SCRIPTS)/netlists/$(1).v)
+FLAT_TOP_NETLIST ?= $(call final_netlist,caloundra_gemm)
+FLAT_TOP_SPEF ?= $(BUILD)/caloundra_gemm/final.spef
+FLAT_TILE_NETLIST ?= $(call final_netlist,gemm_tile)
+FLAT_TILE_SPEF ?= $(BUILD)/gemm_tile/final.spef
+FLAT_TILE_VIEWS ?= $(BUILD)/gemm_tile/views/gemm_tile
+TOP_MODEL_VIEWS ?= $(BUILD)/handoff/caloundra_gemm
+script_netlists = $(filter $(SCRIPTS)/netlists/%,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST))
+
+# Filler, decap and tap cells have no timing view and are left out. $(1) names the check that fails
+# when a database is missing.
+define write_netlists
+rm -f $(SCRIPTS)/$(1).rpt; \
+for netlist in $(script_netlists); do \
+  database=$(BUILD)/$$(basename $$netlist .v)/final.odb; \
+  if [ ! -f $$database ]; then \
+    mkdir -p $(SCRIPTS); echo "$(1): FAIL $$database does not exist" | tee $(SCRIPTS)/$(1).rpt; exit 1; \
+  fi; \
+  if [ ! -f $$netlist ] || [ $$database -nt $$netlist ]; then \
+    mkdir -p $$(dirname $$netlist); \
+    printf '%s\n' "read_db $$database" "write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $$netlist.$$$$" \
+      | $(OPENROAD) -no_init -no_splash -threads 1 > $$netlist.log 2>&1; \
+    mv $$netlist.$$$$ $$netlist; \
+  fi; \
+done
+endef
+
+# Runs $(2), one line of words a run, SCRIPT_JOBS at a time with the words as $$0, $$1 and so on.
+# A failed run is left to the verdict.
+run_corners = printf '%s\n' $(1) | tr , ' ' | xargs -P $(SCRIPT_JOBS) -L 1 sh -c '$(2)' || true
+
+# Prints the corners' reports, or their FAIL lines, and the verdict $(1): PASS when every corner
+# passed. $(2) holds CORNER.rpt and CORNER.log, and $(3) is the report.
+define corner_verdict
+for corner in $(SCRIPT_CORNERS); do \
+  [ -f $(2)/$$corner.rpt ] && cat $(2)/$$corner.rpt; \
+  grep -h '^$(1) .*: FAIL' $(2)/$$corner.log 2>/dev/null \
+    || [ -f $(2)/$$corner.rpt ] || echo "$(1) $$corner: FAIL no report, see $(2)/$$corner.log"; \
+  echo; \
+done > $(3).tmp; \
+passed=$$(grep -c '^$(1) [a-z]*: PASS$$' $(3).tmp || true); \
+if [ "$$passed" -eq $(words $(SCRIPT_CORNERS)) ]; then \
+  echo "$(1): PASS" >> $(3).tmp; \
+else \
+  reasons=$$(grep -h '^$(1) [a-z]*: FAIL' $(3).tmp | sed 's/^$(1) \([a-z]*\): FAIL /\1: /' | awk 'NR > 1 {printf "; "} {printf "%s", $$0}' || true); \
+  echo "$(1): FAIL $${reasons:-a corner has no verdict}" >> $(3).tmp; \
+fi; \
+mv $(3).tmp $(3); \
+cat $(3); \
+tail -n 1 $(3) | grep -q ': PASS$$'
+endef
+
+# FLAT TIMING
+# Each flat run writes the slacks at the tile pins and the top's ports and then reports timing
+# under the functional SDC. The model runs write the same slacks with the tile's and the top's
+# Liberty views, and flow/flat_timing.py compares them.
+FLAT = $(SCRIPTS)/flat_timing
+MATCH_LIMIT_PS ?= 10
+TOP_MODELS ?= required
+
+flat_environment = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+  TILE_SPEF=$(FLAT_TILE_SPEF) MEMORY_LIBS="$(script_memory_libs)" SDC=$(SCRIPT_SDC)
+flat_run = VIEW=$$0 ANALYSIS=$$1 CORNER=$$2 TILE_LIB=$(FLAT_TILE_VIEWS)_$$2.lib TOP_LIB=$(TOP_MODEL_VIEWS)_$$2.lib \
+  $(STA) -no_splash -threads 1 -exit flow/flat_timing.tcl > $$OUTPUT_DIR/$$0_$$1_$$2.log 2>&1
+flat_jobs = $(foreach corner,$(SCRIPT_CORNERS),flat,both,$(corner))
+model_jobs = $(foreach corner,$(SCRIPT_CORNERS),tile_model,both,$(corner) \
+  $(if $(filter skip,$(TOP_MODELS)),,top_model,compare,$(corner)))
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing:
+	$(call write_netlists,flat_timing)
+	rm -rf $(FLAT)
+	mkdir -p $(FLAT)
+	export $(flat_environment) OUTPUT_DIR=$(FLAT); \
+	$(call run_corners,$(flat_jobs),$(flat_run)); \
+	$(call run_corners,$(model_jobs),$(flat_run))
+	$(PYTHON) flow/flat_timing.py --dir $(FLAT) --limit $(MATCH_LIMIT_PS) --top-views $(TOP_MODELS) \
+	  --out $(SCRIPTS)/flat_timing.rpt
+
+# The tile's FF view against flat timing at SS must fail the comparison, and a run without the
+# tile's SPEF must stop. The first needs the flat data of an earlier make flat-timing.
+FLAT_SELFTEST = $(SCRIPTS)/selftest/flat_timing
+
+flat-timing-selftest:
+	$(call write_netlists,flat_timing_selftest)
+	rm -rf $(FLAT_SELFTEST)
+	mkdir -p $(FLAT_SELFTEST)
+	if env $(flat_environment) TILE_SPEF=$(FLAT_SELFTEST)/missing.spef OUTPUT_DIR=$(FLAT_SELFTEST) VIEW=flat \
+	  ANALYSIS=both CORNER=ss $(STA) -no_splash -threads 1 -exit flow/flat_timing.tcl > $(FLAT_SELFTEST)/missing.log 2>&1; then \
+	  echo "selftest: flat timing ran without the tile's SPEF"; exit 1; fi
+	grep '^flat_timing ss: FAIL TILE_SPEF: .*missing.spef does not exist' $(FLAT_SELFTEST)/missing.log
+	[ -f $(FLAT)/compare_flat_ss.csv ] && [ -f $(FLAT)/flat_ss.rpt ] \
+	  || { echo "selftest: FAIL no flat data at SS, run make flat-timing first"; exit 1; }
+	cp $(FLAT)/compare_flat_ss.csv $(FLAT)/flat_ss.rpt $(FLAT_SELFTEST)/
+	env $(flat_environment) TILE_LIB=$(FLAT_TILE_VIEWS)_ff.lib OUTPUT_DIR=$(FLAT_SELFTEST) VIEW=tile_model \
+	  ANALYSIS=compare CORNER=ss $(STA) -no_splash -threads 1 -exit flow/flat_timing.tcl > $(FLAT_SELFTEST)/swapped.log 2>&1
+	rm $(FLAT_SELFTEST)/missing.log
+	if $(PYTHON) flow/flat_timing.py --dir $(FLAT_SELFTEST) --corners ss --limit $(MATCH_LIMIT_PS) --top-views skip \
+	  --out $(FLAT_SELFTEST)/flat_timing.rpt > /dev/null; then \
+	  echo "selftest: flat timing passed the FF tile view at SS"; exit 1; fi
+	tail -n 1 $(FLAT_SELFTEST)/flat_timing.rpt
+	tail -n 1 $(FLAT_SELFTEST)/flat_timing.rpt | grep -q '^flat_timing: FAIL.*tile pins at ss: [0-9]* setup slacks differ' \
+	  || { echo "selftest: flat timing failed without the expected message"; exit 1; }
+	echo "selftest: flat timing caught the missing SPEF and the FF tile view at SS"
+
+# CLOCK INSERTION
+CLOCK_INSERTION = $(SCRIPTS)/clock_insertion
+INSERTION_LIMIT_PS ?= 595
+SKEW_LIMIT_PS ?= 100
+clock_run = CORNER=$$0 $(STA) -no_splash -threads 1 -exit flow/clock_insertion.tcl > $$OUTPUT_DIR/$$0.log 2>&1
+
+.PHONY: clock-insertion clock-insertion-selftest
+clock-insertion:
+	$(call write_netlists,clock_insertion)
+	rm -rf $(CLOCK_INSERTION)
+	mkdir -p $(CLOCK_INSERTION)
+	export $(flat_environment) OUTPUT_DIR=$(CLOCK_INSERTION) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
+	  SKEW_LIMIT_PS=$(SKEW_LIMIT_PS); \
+	$(call run_corners,$(SCRIPT_CORNERS),$(clock_run))
+	@$(call corner_verdict,clock_insertion,$(CLOCK_INSERTION),$(SCRIPTS)/clock_insertion.rpt)
+
+# An insertion limit of 1 ps must fail at SS, and a run without the tile's SPEF must stop.
+CLOCK_SELFTEST = $(SCRIPTS)/selftest/clock_insertion
+
+clock-insertion-selftest:
+	$(call write_netlists,clock_insertion_selftest)
+	rm -rf $(CLOCK_SELFTEST)
+	mkdir -p $(CLOCK_SELFTEST)
+	if env $(flat_environment) TILE_SPEF=$(CLOCK_SELFTEST)/missing.spef OUTPUT_DIR=$(CLOCK_SELFTEST)/missing CORNER=ss \
+	  $(STA) -no_splash -threads 1 -exit flow/clock_insertion.tcl > $(CLOCK_SELFTEST)/missing.log 2>&1; then \
+	  echo "selftest: clock insertion ran without the tile's SPEF"; exit 1; fi
+	grep '^clock_insertion ss: FAIL TILE_SPEF: .*missing.spef does not exist' $(CLOCK_SELFTEST)/missing.log
+	env $(flat_environment) INSERTION_LIMIT_PS=1 OUTPUT_DIR=$(CLOCK_SELFTEST) CORNER=ss \
+	  $(STA) -no_splash -threads 1 -exit flow/clock_insertion.tcl > $(CLOCK_SELFTEST)/ss.log 2>&1
+	tail -n 1 $(CLOCK_SELFTEST)/ss.rpt
+	tail -n 1 $(CLOCK_SELFTEST)/ss.rpt | grep -q '^clock_insertion ss: FAIL.*insertion [0-9.]* ps over 1 ps' \
+	  || { echo "selftest: clock insertion passed an insertion limit of 1 ps"; exit 1; }
+	echo "selftest: clock insertion caught the missing SPEF and a limit below the insertion"
+
+# ABUTMENT
+ABUTMENT = $(SCRIPTS)/abutment
+abutment_run = CORNER=$$0 TOP_LIB=$${TOP_VIEWS}_$$0.lib \
+  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/abutment.tcl > $$OUTPUT_DIR/$$0.log 2>&1
+
+.PHONY: abutment abutment-selftest
+abutment:
+	rm -rf $(ABUTMENT) $(SCRIPTS)/abutment.rpt
+	mkdir -p $(ABUTMENT)
+	export TOP_VIEWS=$(TOP_MODEL_VIEWS) TOP_LEF=$(TOP_MODEL_VIEWS).lef MEMORY_LIBS="$(script_memory_libs)" \
+	  SDC=$(SCRIPT_SDC) OUTPUT_DIR=$(ABUTMENT); \
+	$(call run_corners,$(SCRIPT_CORNERS),$(abutment_run))
+	@$(call corner_verdict,abutment,$(ABUTMENT),$(SCRIPTS)/abutment.rpt)
+
+# A run without the top's LEF must stop, and one on a copy of the LEF with link_out_valid moved to
+# M2 must fail the pin check.
+ABUTMENT_SELFTEST = $(SCRIPTS)/selftest/abutment
+
+abutment-selftest:
+	rm -rf $(ABUTMENT_SELFTEST)
+	mkdir -p $(ABUTMENT_SELFTEST)
+	if CORNER=ss TOP_LEF=$(ABUTMENT_SELFTEST)/missing.lef TOP_LIB=$(TOP_MODEL_VIEWS)_ss.lib MEMORY_LIBS="$(script_memory_libs)" \
+	  SDC=$(SCRIPT_SDC) OUTPUT_DIR=$(ABUTMENT_SELFTEST)/missing \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/abutment.tcl > $(ABUTMENT_SELFTEST)/missing.log 2>&1; then \
+	  echo "selftest: abutment ran without the top's LEF"; exit 1; fi
+	grep "^abutment ss: FAIL .*missing.lef does not exist, so the top's views are not built yet" $(ABUTMENT_SELFTEST)/missing.log
+	[ -f $(TOP_MODEL_VIEWS).lef ] || { echo "selftest: FAIL $(TOP_MODEL_VIEWS).lef does not exist"; exit 1; }
+	sed '/^ *PIN link_out_valid$$/,/^ *END link_out_valid$$/ s/LAYER M[0-9]* /LAYER M2 /' $(TOP_MODEL_VIEWS).lef \
+	  > $(ABUTMENT_SELFTEST)/moved.lef
+	! cmp -s $(TOP_MODEL_VIEWS).lef $(ABUTMENT_SELFTEST)/moved.lef
+	CORNER=ss TOP_LEF=$(ABUTMENT_SELFTEST)/moved.lef TOP_LIB=$(TOP_MODEL_VIEWS)_ss.lib MEMORY_LIBS="$(script_memory_libs)" \
+	  SDC=$(SCRIPT_SDC) OUTPUT_DIR=$(ABUTMENT_SELFTEST) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/abutment.tcl > $(ABUTMENT_SELFTEST)/ss.log 2>&1
+	tail -n 1 $(ABUTMENT_SELFTEST)/ss.rpt
+	tail -n 1 $(ABUTMENT_SELFTEST)/ss.rpt | grep -q '^abutment ss: FAIL.*link pins that do not meet: 1, first: link_in_valid' \
+	  || { echo "selftest: abutment passed a moved link pin"; exit 1; }
+	echo "selftest: abutment caught the missing LEF and a link pin on the wrong layer"
