@@ -40,7 +40,8 @@ gemm_tile_TOP_LAYER ?= M5
 gemm_tile_SCAN_CHAINS ?= single
 
 caloundra_gemm_JSON ?= design.json
-caloundra_gemm_SDC_FUNC ?= constraints/caloundra_gemm_func.sdc
+caloundra_gemm_SDC_FUNC ?= constraints/caloundra_gemm_flow.sdc
+caloundra_gemm_SDC_SOURCES ?= constraints/caloundra_gemm_func.sdc
 caloundra_gemm_FLOORPLAN ?= flow/top_floorplan.py
 caloundra_gemm_PDN ?= flow/top_pdn.tcl
 caloundra_gemm_PLACE_DENSITY ?= 0.60
@@ -88,7 +89,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
 # FLOORPLAN
 # Macro views that the flow builds are prerequisites, so that new views rerun the level from here.
 $(BUILD)/%/stamps/floorplan: $(BUILD)/%/1_synth.v $$($$*_MACRO_VIEWS) FORCE
-	$(call stamp,$< $($*_FLOORPLAN) flow/floorplan.tcl flow/common.tcl $($*_SDC_FUNC) $($*_MACRO_LEFS) \
+	$(call stamp,$< $($*_FLOORPLAN) flow/floorplan.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) \
 	  $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),\
 	  $($*_UTILIZATION) $(TAP_DISTANCE) $(STRAP_WIDTH) $(STRAP_SPACING) $(STRAP_PITCH) $(STRAP_OFFSET))
 
@@ -117,7 +118,7 @@ $(BUILD)/%/2_3_scan.odb: $(BUILD)/%/stamps/scan
 
 # PLACEMENT
 $(BUILD)/%/stamps/place: $(BUILD)/%/2_3_scan.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/common.tcl $($*_SDC_FUNC),\
+	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES),\
 	  $($*_PLACE_DENSITY) $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(MAX_SLVT_PCT) $($*_SCAN_CHAINS))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place

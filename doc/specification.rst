@@ -326,6 +326,17 @@ channels, so that every tile sees the same via stacks, and drops to the tile
 straps and the SRAM supply pins with via stacks. For analysis each 256 x 128
 SRAM draws 2.5 mW and each 64 x 64 SRAM 1.2 mW.
 
+The IR-drop runs feed each level where its supply really enters:
+
+- the top at bumps on its M9 straps, each rail's bumps on a square grid of
+  57.6 um (two M9 pair pitches), the VSS grid offset by half a pitch from the
+  VDD grid;
+- the tile at the via stacks that the top's M8 straps drop on its M5 straps,
+  30 points a rail, the same in every tile.
+
+``make ir-sources`` writes these points from both grids into
+``signoff/caloundra_gemm.sources.toml`` and ``signoff/gemm_tile.sources.toml``.
+
 Clocking
 --------
 
@@ -343,6 +354,13 @@ be at most 566 ps. We plan 230 ps in the top tree to the tile pins and
 derated, and balance the top's flops and SRAM clock pins to the same
 arrival. The strip branches leave the tree near the array, so that the
 unshared length and its derate stay small against the 100 ps skew limit.
+
+The top's tree spans the whole die, so its buffers are SLVT, and its wires
+are estimated on M5 while it is built. The tree builder puts the tiles on
+a macro tree balanced to the flops inside them, using the clock tree paths
+of the tile's Liberty views. The SRAM clock pins are taken off that tree
+while it is built and hung on the nearest leaf of the register tree, so
+they are clocked with the top's flops around them.
 
 ``reg_clk`` is a separate 100 MHz tree for the register port and its port
 registers. It is asynchronous to ``clk``: the request crosses through a

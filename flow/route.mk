@@ -14,7 +14,7 @@ gemm_tile_CLOCK_VT ?= $(firstword $(VT_LIST))
 caloundra_gemm_CLOCK_VT ?= SLVT
 
 $(BUILD)/%/stamps/cts: $(BUILD)/%/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_root.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
+	$(call stamp,$< flow/cts.tcl flow/clock_root.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
 	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $($*_CLOCK_VT))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
@@ -26,7 +26,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
 # One session routes, fills and extracts, and writes the stage's database, the final database, the DEF,
 # the SPEF and the netlist.
 $(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
+	$(call stamp,$< flow/route.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
 	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(VT_LIST))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/route
@@ -55,7 +55,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/stamps/gds
 export ECO_HOLD_MARGIN_PS ?= 10
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/timing_summary.tcl flow/common.tcl flow/stream_gds.py $($*_SDC_FUNC) $(KLAYOUT_TECH) $(cell_lefs) \
+	$(call stamp,$< flow/eco.tcl flow/timing_summary.tcl flow/common.tcl flow/stream_gds.py $($*_SDC_FUNC) $($*_SDC_SOURCES) $(KLAYOUT_TECH) $(cell_lefs) \
 	  $(cell_gds_libraries),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(VT_LIST))
 
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/stamps/eco

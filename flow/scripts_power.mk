@@ -155,7 +155,7 @@ power_activities = $(IDLE)/activity/full.saif $(IDLE)/activity/idle.saif $(IDLE)
 # POWER
 idle_power = DESIGN=caloundra_gemm TILE_DESIGN=gemm_tile TILE_COPIES=16 \
   TILE_NETLIST=$(IDLE)/netlists/gemm_tile.v TOP_NETLIST=$(IDLE)/netlists/caloundra_gemm.v \
-  TILE_SPEF=$(POWER_TILE_SPEF) TOP_SPEF=$(POWER_TOP_SPEF) SDC_FUNC=$(caloundra_gemm_SDC_FUNC) \
+  TILE_SPEF=$(POWER_TILE_SPEF) TOP_SPEF=$(POWER_TOP_SPEF) SDC_FUNC=constraints/caloundra_gemm_func.sdc \
   LIBERTY="$(power_liberty) $(memory_libs)" SAIF_SCOPE=power_trace/bench/dut \
   FULL_SAIF=$(1) IDLE_SAIF=$(2) WHOLE_SAIF=$(3) MAX_IDLE_PCT=$(MAX_IDLE_PCT) MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT) \
   $(OPENSTA) -no_splash -exit flow/idle_power.tcl
