@@ -112,5 +112,16 @@ SRAMs for the top).
      - not kept
      - r05
 
+   * - r2
+     - gemm_tile
+     - detailed route, scan stitched
+     - +17.7
+     - 0.0
+     - +11.4 ps at FF
+     - 0
+     - 0
+     - 3,727
+     - r06
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01.
