@@ -376,3 +376,23 @@ reset, because no ASAP7 scan flop has an asynchronous one. A reset therefore
 needs its clock running: both resets must be held for at least 8 cycles of
 their own clock. The tiles receive ``rst`` from the top and register it
 once, and their root gate stays open during a reset.
+
+Scan
+----
+
+Every flop is an SDFH scan flop, and each tile's root clock gate takes
+``scan_en`` as its test enable. The chains are stitched by location after
+global placement. The tile has one chain from ``scan_in`` to ``scan_out``.
+The top has chains 0 to 15 on ``clk``, chain c running through an even
+share of the top's flops and then the chain of tile c (4r + c), and chain
+16 on ``reg_clk`` through the register port's flops. No chain mixes clocks
+or ends on a synchroniser's first stage. Each chain's last flop reaches its
+``scan_out`` through an AND with the scan enable, so ``scan_out`` is low
+outside shift. The SDFH has only a QN output, so each stage inverts the
+shifted data.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e18cc1c``. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test.
