@@ -123,5 +123,16 @@ SRAMs for the top).
      - 3,727
      - r06
 
+   * - t4
+     - caloundra_gemm
+     - global route (detailed route open)
+     - -34.5
+     - -0.13
+     - +20 ps margin repaired (estimate)
+     - 0
+     - not run
+     - 116,183
+     - r07
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01.

@@ -23,9 +23,10 @@ The RTL is frozen at commit `e18cc1c`. A later RTL change needs a reason from
 a report, a review or a failing test, named in its commit message.
 
 The tile is signed off: its first whole `signoff run` gave SIGNOFF PASS
-(r06). The top is routed for the first time in this milestone; its whole
-sign-off run and the project's checks on the routed top are listed below as
-far as they have run. Nothing at the top is signed off.
+(r06). The top's first pass reached global route with no overflow (r07),
+and its detailed route was still running when this record was made, so the
+top's GDS, its whole sign-off run and the project's checks on the routed top
+are open. Nothing at the top is signed off.
 
 ## Targets and results
 
@@ -44,17 +45,17 @@ the top rest on the SRAMs' typical-only views and are estimates.
 | Top sign-off | SIGNOFF PASS | open | |
 | Setup at SS, tile | no violation | +17.7 ps | r06 |
 | Hold at FF, tile | no violation | +11.4 ps | r06 |
-| Setup and hold, top and flat | no violation at any corner | open | |
+| Setup and hold, top and flat | no violation at any corner | top at global route: setup -34.5 ps on 11 `link_out_data` endpoints, hold repaired to a 20 ps margin (estimates); flat open | [r07](runs/r07_top_first_pass.rst) |
 | Tile size | about 23,000 cells (46,000 in the limits) | 27,098 synthesised, 31,149 routed; PE_COLS = 4 | [r01](runs/r01_tile_sizing.rst), r06 |
-| Top's own logic | about 16,000 cells (32,000 in the limits) | 22,549 synthesised | top synthesis on `e18cc1c` |
+| Top's own logic | about 16,000 cells (32,000 in the limits) | 22,549 synthesised, 26,197 placed | r07 |
 | SLVT share | at most 35% of cells | tile 5.5% routed | r06 |
 | Outline | 1.2:1 | 482.76 x 402.30 um | [r04](runs/r04_top_placement.rst) |
 | Tile | square, 58% starting utilisation | 78.57 um square, 58.3% after the scan swap, 64.3% routed | r06 |
 | Channels | at most 10 um | 7.83 um | r04 |
-| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included | tile alone at SS: 143 to 191 ps; flat open | r06 |
+| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included | tile alone at SS: 143 to 191 ps; whole macro at SS after the tree (estimate): about 452 to 619 ps, skew about 167 ps, so both miss; flat after routing open | r06, r07 |
 | Static IR drop | at most 3% per rail (1% tile, 2% top) | tile 0.73% from the via-stack points; top open | r06 |
 | Idle power | at most 15% of full load | open | |
-| Routing | no overflow, no router marker, no open or short | tile clean; top open | r06 |
+| Routing | no overflow, no router marker, no open or short | tile clean; top: no global-route overflow, detailed route open | r06, r07 |
 | DRC, LVS | clean | tile: pass (LVS traces metal to pins; ASAP7 has no LVS deck) | r06 |
 | Scan | full scan, chains shift | tile: one chain of 2,074 flops shifts in simulation | `make scan-shift-tile` |
 | Reset | no control output unknown after reset | RTL: pass | `make xprop-rtl` |
@@ -111,9 +112,13 @@ handoff`, coverage in CI, the second review's cases (S1 to S3 in
 
 Open:
 
-- the top's route, GDS and whole sign-off run, and the project's checks on
-  the routed top (flat timing, insertion and skew, idle power, abutment,
-  scan shift and the netlist reset simulation);
+- the top's detailed route, GDS and whole sign-off run, and the project's
+  checks on the routed top (flat timing, insertion and skew, idle power,
+  abutment, scan shift and the netlist reset simulation);
+- the clock tree of the whole macro misses both limits on the estimate
+  after the tree (about 619 ps against 595, and about 167 ps of skew against
+  100): the register tree's late tail in the north band and the spread of
+  the tile pins need a tree of our own design;
 - the B stream's valid and last travel through every tile but are never
   read, which the tile's mutant survivors show;
 - the top has no clock gates of its own, so idle power rests on the tiles'
