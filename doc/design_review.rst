@@ -82,8 +82,9 @@ runs are named by their ``+test=`` argument (``tb/caloundra_gemm_tb.sv``).
      - The root gate enable is ``clk_en`` OR ``rst``. The top holds ``clk_en``
        high during a core reset, and the reset lasts longer than the tile's
        reset pipeline.
-     - gate-level simulation from random start states (signoff gatesim, with
-       the layout)
+     - gate-level simulation from random start states: signoff gatesim of
+       the tile's final netlist, three random starts and all ones, every
+       bench run (r06); the top's final netlist is open
    * - L3
      - The macro id resets to a code that belongs to another macro, because all
        512 codes are in use. A macro reset alone then loads another macro's
@@ -109,8 +110,8 @@ runs are named by their ``+test=`` argument (``tb/caloundra_gemm_tb.sv``).
      - The budget is stated after derate: at most 566 ps nominal, 230 ps in the
        top and 280 ps in the tile with its gate. Strip branches leave the tree
        near the array.
-     - flat insertion and skew script at every corner (with the clock trees,
-       not yet run)
+     - ``make clock-insertion`` at every corner (not yet run on a routed
+       top); the estimate after the top's tree misses both limits (r07)
    * - B2
      - The IR split leaves out the drop along the tile's M5 straps between the
        top's via stacks. With one M8 strap per tile row that adds about 1.9%,
@@ -119,7 +120,8 @@ runs are named by their ``+test=`` argument (``tb/caloundra_gemm_tb.sv``).
      - M8 at a pitch of at most 37 um over the array, two VDD and two VSS
        straps per tile row. The tile's IR run is fed at the via-stack points on
        M5.
-     - signoff ir at both levels with those sources (not yet run); the M8
+     - signoff ir at both levels with those sources: the tile reads 0.73%
+       from the via-stack points (r06), the top is not yet routed; the M8
        pitch is held by the floorplan check
    * - B3
      - A 12 um north band holds about 437 tracks against the 548 link and B
@@ -127,7 +129,7 @@ runs are named by their ``+test=`` argument (``tb/caloundra_gemm_tb.sv``).
      - minor
      - The band is 25 um and holds cells only. The wires run on M6 over tile
        row 0.
-     - global route congestion map of the top (not yet run)
+     - the top's global route has no overflow on any layer (r07)
 
 Second review
 -------------
