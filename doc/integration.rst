@@ -51,8 +51,8 @@ Power
 
 The macro's supply straps are VDD and VSS pairs of 1.6 um on M8 and M9,
 every 9.6 um, and they run to the macro's edges so that abutted copies join.
-The static IR-drop limit of 3% per rail is shared as 1% in the tile and 2% in
-the top.
+The static IR-drop limit of 3% per rail is shared as 0.75% in the tile and
+2.25% in the top.
 
 The top's IR analysis assumes flip-chip bumps on a square grid of 57.6 um for
 each rail, the VSS grid offset by (28.8, 28.8) um from the VDD grid, so that

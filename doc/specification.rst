@@ -318,7 +318,11 @@ Power grid
 ----------
 
 The static IR-drop limit of 3% per rail is shared between the levels,
-because their drops add: 1.0% inside the tile and 2.0% in the top. The tile
+because their drops add: 0.75% inside the tile and 2.25% in the top. The
+split was first 1.0% and 2.0%. It was moved at the outline freeze to the
+measured figures: the tile drops 0.70% fed over all its straps (r12) and
+0.10% fed at the top's via stacks (r15), and the top about 2.03% with the
+bump model below (r15), so the top needs the larger share. The tile
 has M1 and M2 rails and M5 strap pairs as its power pins, close enough that
 the top's via stacks land on them wherever its M8 straps cross. The top runs
 M8 and M9 straps at a pitch of at most 37 um over the array, centred on the

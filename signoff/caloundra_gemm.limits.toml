@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 32000                      # twice the planned 16,000 cells of the top's own logic
 
 [limits]
-ir_drop_pct = 2.0                  # the top's share of the 3% per rail
+ir_drop_pct = 2.25                 # the top's share of the 3% per rail
 
 [routing]
 top_layer = "M7"
@@ -77,3 +77,7 @@ min = 63.0                         # 64 MACs per cycle per PE column, less one i
 [[goal]]
 figure = "bench_block_latency_cycles"
 max = 350
+
+[[goal]]
+figure = "die_area_um2"
+max = 194215                       # frozen outline, 482.76 x 402.30 um (1.2:1)

@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 46000                      # twice the planned 23,000 cells of one tile
 
 [limits]
-ir_drop_pct = 1.0                  # the tile's share of the 3% per rail
+ir_drop_pct = 0.75                 # the tile's share of the 3% per rail
 
 [routing]
 top_layer = "M5"
@@ -22,3 +22,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 6174                         # frozen outline, 78.57 um square
