@@ -141,7 +141,7 @@ runs are named by their ``+test=`` argument (``tb/caloundra_gemm_tb.sv``).
 Second review
 -------------
 
-A second reading of the plan against the requirements gave three more
+A second reading of the plan against the requirements gave four more
 cases, each worked by hand. We added the test for each and ran it on the
 design.
 
@@ -180,3 +180,19 @@ design.
      - Blocks are computed, and their results sent, in the order in which
        their buffers became full. STATUS[4] shows the buffer that starts next.
      - ``fill_order``
+   * - S4
+     - Port delays counted from the ``clk`` pin could not be met once the
+       tree is built. The registers at the link ports are clocked about
+       400 ps after the pin (r12), and a budget counted from the pin charges
+       that insertion to the output path of one macro and again to the
+       input path of the next, although both macros' registers see the
+       same delay.
+     - serious
+     - Every port budget at both levels is referenced to the mean clock
+       arrival at the registers of its domain (``at_mean_arrival`` in each
+       SDC). Sign-off holds the registers on port paths close to that mean,
+       and the hand-off Liberty carries the insertion on its arcs.
+     - signoff ``clocks`` (port registers against the mean) and ``slack`` at
+       both levels, and ``make abutment``, which times two macros flat across
+       the link at SS, TT and FF (r12: setup +85.2 ps at SS; to be repeated
+       on the final build)

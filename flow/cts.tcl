@@ -26,9 +26,9 @@ if {$::env(CLOCK_TREE) eq "own"} {
     -repair_clock_nets -dont_use_dummy_load -clk_nets [concat $clock_tree_tap_nets [[[$block findBTerm reg_clk] getNet] getName]]
 
   # BALANCE
-  # Nominal delays at SS on placement parasitics, without the derates. The SRAM taps set no target,
-  # because their trees are deeper than the flops'. Two rounds, the second for what the first's
-  # estimate of a delay cell (15 ps) left over.
+  # Nominal delays at SS on placement parasitics, without the derates. The flops set the target, and
+  # each SRAM pin's own tap is brought to it like a flop group. Two rounds, the second for what the
+  # first's estimate of a delay cell (15 ps) left over.
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FUNC)
   set_propagated_clock [all_clocks]

@@ -7,10 +7,6 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_wire_rc -clock -layer M5
 
 # ROUTED PARASITICS
-# The input is extracted here rather than read from the final SPEF, which a finished ECO has overwritten.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(SPEF_INPUT)
 foreach scene {ss tt ff} {
   read_spef -corner $scene $::env(SPEF_INPUT)
 }
@@ -48,13 +44,32 @@ unset_case_analysis [get_ports scan_en]
 
 set margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1.0}]
 set violators [hold_violators $margin]
-puts $channel "hold endpoints under $margin ps at any corner, scan_en free: [dict size $violators]"
+set missing [hold_violators 0.0]
+puts $channel "hold endpoints under $margin ps at any corner, scan_en free: [dict size $violators], under 0 ps: [dict size $missing]"
 dict for {pin slack} $violators {
   puts $channel [format "  %7.1f ps  %s" $slack $pin]
 }
 close $channel
-if {[dict size $violators] == 0} {
-  utl::warn FLW 30 "no hold endpoint lies under $margin ps, so the ECO changes nothing"
+
+# NETLIST CELLS
+# Taps, fill and decap cells carry no logic and are left out of the netlist.
+set physical_cells {}
+foreach vt $::env(VT_LIST) {
+  set tag [dict get $vt_tags $vt]
+  foreach name {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend physical_cells ${name}_ASAP7_75t_$tag
+  }
+}
+
+# NOTHING TO MEND
+# The routed database passes through unchanged, with the route stage's parasitics.
+if {[dict size $missing] == 0} {
+  utl::info FLW 30 "no hold endpoint misses at any corner, so the ECO changes nothing"
+  write_db $::env(OUTPUT)
+  write_def $::env(DEF_OUTPUT)
+  write_verilog -remove_cells $physical_cells $::env(NETLIST_OUTPUT)
+  file copy -force $::env(SPEF_INPUT) $::env(SPEF_OUTPUT)
+  exit
 }
 
 # STATE BEFORE THE EDITS
@@ -169,23 +184,13 @@ if {![design_is_routed -verbose]} {
 global_connect
 check_supply_pins
 
-# DATABASE AND DEF
-write_db $::env(ECO_OUTPUT)
+# DATABASE, DEF AND NETLIST
 write_db $::env(OUTPUT)
 write_def $::env(DEF_OUTPUT)
-
-# NETLIST
-# Taps, fill and decap cells carry no logic and are left out.
-set physical_cells {}
-foreach vt $::env(VT_LIST) {
-  set tag [dict get $vt_tags $vt]
-  foreach name {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend physical_cells ${name}_ASAP7_75t_$tag
-  }
-}
 write_verilog -remove_cells $physical_cells $::env(NETLIST_OUTPUT)
 
 # EXTRACTION
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(SPEF_OUTPUT)
 foreach scene {ss tt ff} {
@@ -213,8 +218,3 @@ if {$violations > 0} {
   utl::error FLW 35 "detailed route left $violations violations, listed in $drc_report"
 }
 
-# GDS
-exec $::env(PYTHON) flow/stream_gds.py --def $::env(DEF_OUTPUT) --top $::env(DESIGN) --tech $::env(KLAYOUT_TECH) \
-  --lef {*}$::env(LEFS) --gds {*}$::env(GDS_LIBRARIES) --black-box {*}$::env(GDS_BLACK_BOXES) \
-  --out $::env(GDS_OUTPUT).tmp >@ stdout 2>@ stderr
-file rename -force $::env(GDS_OUTPUT).tmp $::env(GDS_OUTPUT)

@@ -30,8 +30,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/cts.tcl 2>&1 | tee $(@D)/logs/4_cts.log
 
 # ROUTING
-# One session routes, fills and extracts, and writes the stage's database, the final database, the DEF,
-# the SPEF and the netlist. The top's global routes are assigned to layers by their resistance, because
+# One session routes, fills and extracts, and writes the stage's database, DEF, SPEF and netlist. The top's global routes are assigned to layers by their resistance, because
 # its long wires across the die otherwise run on M2 and miss setup and slew (r11).
 gemm_tile_GLOBAL_ROUTE_ARGS ?=
 caloundra_gemm_GLOBAL_ROUTE_ARGS ?= -resistance_aware
@@ -40,13 +39,32 @@ $(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
 	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(VT_LIST) $($*_GLOBAL_ROUTE_ARGS))
 
-$(BUILD)/%/final.odb: $(BUILD)/%/stamps/route
-	DESIGN=$* INPUT=$(@D)/4_cts.odb ROUTE_OUTPUT=$(@D)/5_route.odb OUTPUT=$@ DEF_OUTPUT=$(@D)/final.def \
-	SPEF_OUTPUT=$(@D)/final.spef NETLIST_OUTPUT=$(@D)/final.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
+$(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
+	DESIGN=$* INPUT=$(@D)/4_cts.odb ROUTE_OUTPUT=$@ OUTPUT=$@ DEF_OUTPUT=$(@D)/5_route.def \
+	SPEF_OUTPUT=$(@D)/5_route.spef NETLIST_OUTPUT=$(@D)/5_route.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
 	TOP_LAYER=$($*_TOP_LAYER) GLOBAL_ROUTE_ARGS="$($*_GLOBAL_ROUTE_ARGS)" $(macro_env) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/route.tcl 2>&1 | tee $(@D)/logs/5_route.log
 
-$(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.v $(BUILD)/%/5_route.odb: $(BUILD)/%/final.odb ;
+$(BUILD)/%/5_route.def $(BUILD)/%/5_route.spef $(BUILD)/%/5_route.v: $(BUILD)/%/5_route.odb ;
+
+# ECO
+# Every build passes the routed database through the ECO stage, which writes the final database, DEF,
+# SPEF and netlist. Where no endpoint misses hold at any corner it changes nothing. Otherwise it repairs
+# hold with a margin, puts delay cells where repair gives up, and routes again.
+export ECO_HOLD_MARGIN_PS ?= 10
+
+$(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.spef FORCE
+	$(call stamp,$< $(BUILD)/$*/5_route.spef flow/eco.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) \
+	  $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) \
+	  $(ECO_HOLD_MARGIN_PS) $(VT_LIST))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco
+	DESIGN=$* INPUT=$(@D)/5_route.odb OUTPUT=$@ DEF_OUTPUT=$(@D)/final.def SPEF_INPUT=$(@D)/5_route.spef \
+	SPEF_OUTPUT=$(@D)/final.spef NETLIST_OUTPUT=$(@D)/final.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
+	TOP_LAYER=$($*_TOP_LAYER) $(macro_env) \
+	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/eco.tcl 2>&1 | tee $(@D)/logs/6_eco.log
+
+$(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 
 # GDS
 $(BUILD)/%/stamps/gds: $(BUILD)/%/final.def $$($$*_GDS_LIBRARIES) FORCE
@@ -60,32 +78,13 @@ $(BUILD)/%/final.gds: $(BUILD)/%/stamps/gds
 	  | tee $(@D)/logs/6_gds.log
 	mv $@.tmp $@
 
-# HOLD ECO
-# A scripted round on the routed database for the last hold misses. It is run by hand when the route
-# stage leaves any, and writes 6_eco.odb and, over the route stage's, the final database, DEF, SPEF,
-# netlist and GDS.
-export ECO_HOLD_MARGIN_PS ?= 10
-
-$(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/timing_summary.tcl flow/common.tcl flow/stream_gds.py $($*_SDC_FUNC) $($*_SDC_SOURCES) $(KLAYOUT_TECH) $(cell_lefs) \
-	  $(cell_gds_libraries),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(VT_LIST) $($*_GDS_BLACK_BOXES))
-
-$(BUILD)/%/6_eco.odb: $(BUILD)/%/stamps/eco
-	mkdir -p $(BUILD)/eco
-	DESIGN=$* INPUT=$(@D)/5_route.odb ECO_OUTPUT=$@ OUTPUT=$(@D)/final.odb DEF_OUTPUT=$(@D)/final.def \
-	SPEF_INPUT=$(BUILD)/eco/$*_5_route.spef SPEF_OUTPUT=$(@D)/final.spef NETLIST_OUTPUT=$(@D)/final.v \
-	GDS_OUTPUT=$(@D)/final.gds SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports TOP_LAYER=$($*_TOP_LAYER) \
-	PYTHON=$(PYTHON) KLAYOUT_TECH=$(KLAYOUT_TECH) LEFS="$(cell_lefs) $($*_MACRO_LEFS)" \
-	GDS_LIBRARIES="$(cell_gds_libraries) $($*_GDS_LIBRARIES)" GDS_BLACK_BOXES="$($*_GDS_BLACK_BOXES)" $(macro_env) \
-	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/eco.tcl 2>&1 | tee $(@D)/logs/6_eco.log
-
 # TARGETS
 .PHONY: tile-cts tile-route tile-gds tile-eco top-cts top-route top-gds top-eco
 tile-cts: $(TILE)/4_cts.odb
-tile-route: $(TILE)/final.odb
+tile-route: $(TILE)/5_route.odb
 tile-gds: $(TILE)/final.gds
-tile-eco: $(TILE)/6_eco.odb
+tile-eco: $(TILE)/final.odb
 top-cts: $(TOP)/4_cts.odb
-top-route: $(TOP)/final.odb
+top-route: $(TOP)/5_route.odb
 top-gds: $(TOP)/final.gds
-top-eco: $(TOP)/6_eco.odb
+top-eco: $(TOP)/final.odb

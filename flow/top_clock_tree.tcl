@@ -92,8 +92,8 @@ foreach inst $tile_insts {
 }
 
 # REGISTER TAPS
-# The top's flops and SRAMs are shared among regions by their nearest anchor: one a row at the west
-# strip, two each below and above the array, and one for the SRAMs of each strip. Each region's tap
+# The top's flops are shared among regions by their nearest anchor: one a row at the west strip and
+# two each below and above the array. Each region's tap
 # buffer sits on the trunk beside its row's buffer, so that the row nets stay short and alike, and
 # the tree builder carries the clock from there to the region.
 set west_x [expr {[lindex $tile_columns 0] - 2 * $channel}]
@@ -108,32 +108,29 @@ foreach {side column} {west 0 east 2} {
   lappend anchors [list south_$side flop [channel_x $column] $south_y 0]
   lappend anchors [list north_$side flop [channel_x $column] $north_y 3]
 }
-lappend anchors [list memory_west memory [expr {$west_x / 2}] [expr {($low_y + $high_y) / 2}] 1]
-lappend anchors [list memory_south memory [channel_x 1] $south_y 0]
 
-# The SRAM taps take the centre's net, because their trees come out deeper than the flops' and the
-# balance can only add delay.
 set tap_nets [dict create]
 set offset 0
 foreach anchor $anchors {
   lassign $anchor name kind x y row
   set tap_x [expr {$middle_x + ($offset % 2 ? 1 : -1) * (1 + $offset / 2) * [$tree_master getWidth]}]
-  if {$kind eq "memory"} {
-    set net [tree_buffer clock_tap_$name $tap_x $centre_y $centre_net]
-  } else {
-    set net [tree_buffer clock_tap_$name $tap_x [branch_y $row] [dict get $row_nets $row]]
-  }
+  set net [tree_buffer clock_tap_$name $tap_x [branch_y $row] [dict get $row_nets $row]]
   dict set tap_nets $name [list $net $kind $x $y]
   incr offset
 }
 
 set tap_loads [dict create]
+set memory_pins {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {[$inst getName] eq "clock_trunk_root" || ![$iterm isInputSignal]} {
     continue
   }
-  set kind [expr {[string match fake* [[$inst getMaster] getName]] ? "memory" : "flop"}]
+  if {[string match fake* [[$inst getMaster] getName]]} {
+    lappend memory_pins $iterm
+    continue
+  }
+  set kind flop
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -156,6 +153,56 @@ foreach iterm [$root_net getITerms] {
 dict for {name count} $tap_loads {
   utl::info FLW 81 "clock tree: tap $name takes $count clock pins"
 }
+
+# SRAM BRANCHES
+# Each SRAM clock pin gets a tap of its own beside the pin, fed from a spine buffer in the middle of its
+# strip, which a feed buffer at the centre drives. A tree that the tree builder grew over several SRAM
+# pins spread them over 193 ps, whereas one tap a pin can be balanced pin by pin.
+set strips [dict create]
+foreach iterm $memory_pins {
+  set box [[$iterm getInst] getBBox]
+  set strip [expr {[$box xMax] < [lindex $tile_columns 0] ? "west" : "south"}]
+  dict lappend strips $strip $iterm
+}
+set memory_index 0
+dict for {strip iterms} $strips {
+  set sum_x 0
+  set sum_y 0
+  set points {}
+  foreach iterm $iterms {
+    set inst_box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [expr {2 * $tree_dbu}]
+    if {$x <= [$inst_box xMin] + $gap} {
+      set x [expr {[$inst_box xMin] - $gap}]
+    } elseif {$x >= [$inst_box xMax] - $gap} {
+      set x [expr {[$inst_box xMax] + $gap}]
+    } elseif {$y <= [$inst_box yMin] + $gap} {
+      set y [expr {[$inst_box yMin] - $gap}]
+    } else {
+      set y [expr {[$inst_box yMax] + $gap}]
+    }
+    lappend points [list $iterm $x $y]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $points]
+  set feed_x [expr {$middle_x + ($offset % 2 ? 1 : -1) * (1 + $offset / 2) * [$tree_master getWidth]}]
+  incr offset
+  set feed_net [tree_buffer clock_feed_memory_$strip $feed_x $centre_y $centre_net]
+  set spine_net [tree_buffer clock_spine_memory_$strip [expr {$sum_x / $count}] [expr {$sum_y / $count}] $feed_net]
+  foreach point $points {
+    lassign $point iterm x y
+    set name memory_$memory_index
+    $iterm disconnect
+    set net [tree_buffer clock_tap_$name $x $y $spine_net]
+    $iterm connect $net
+    utl::info FLW 87 "clock tree: tap $name clocks [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    incr memory_index
+  }
+}
 if {[llength [$root_net getITerms]] != 1} {
   utl::error FLW 82 "clock tree: [llength [$root_net getITerms]] pins left on the root net"
 }
@@ -166,7 +213,8 @@ if {[llength [$root_net getITerms]] != 1} {
 detailed_placement
 foreach inst [$tree_block getInsts] {
   if {[string match clock_trunk_* [$inst getName]] || [string match clock_branch_* [$inst getName]]
-      || [string match clock_tap_* [$inst getName]]} {
+      || [string match clock_tap_* [$inst getName]] || [string match clock_feed_* [$inst getName]]
+      || [string match clock_spine_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -220,13 +268,31 @@ proc group_arrivals {scene internal} {
       }
       set net [[$driver findITerm A] getNet]
     }
-    if {$group eq ""} {
+    if {$group eq "" || [string match tap_memory_* $group]} {
       continue
     }
     if {[string match branch_* $group]} {
       set arrival [expr {$arrival + $internal}]
     }
     dict lappend groups $group $arrival
+  }
+
+  # The register file's write clock has no check of its own in the view, so every SRAM pin is read
+  # at its tap's load.
+  foreach inst [$tree_block getInsts] {
+    if {![regexp {^clock_(tap_memory_\d+)$} [$inst getName] -> group]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]]] {
+      if {[get_property $pin direction] ne "input"
+          || ![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+        dict lappend groups $group $arrival
+      }
+    }
   }
   return $groups
 }

@@ -123,7 +123,7 @@ its tile, the clock trees, routing, fill and GDS of both levels, `make
 signoff` from a clean checkout to GDS, hand-off views and a whole sign-off
 run at each level (r12: the tile passes, the top fails with its misses
 listed), the project's checks with their self-tests, coverage in CI, the
-second review's cases (S1 to S3 in [doc/design_review.rst](doc/design_review.rst)),
+second review's cases (S1 to S4 in [doc/design_review.rst](doc/design_review.rst)),
 and the RTL freeze with its outline.
 
 Open, each in `signoff/pending` with its figure where sign-off judges it:
