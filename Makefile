@@ -224,8 +224,10 @@ pictures: $(TILE)/3_place.odb $(TOP)/3_place.odb $(TOP)/final.odb
 # project's own scripts. The tile's sign-off runs beside the top's build on SIGNOFF_JOBS, and the project's
 # scripts one after another beside the top's sign-off. Every part runs even when an earlier one fails, and
 # the target fails at the end if any did. Each report is in build/signoff/ and build/scripts*/.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the build, to be committed with it.
 PROJECT_CHECKS := flat-timing clock-insertion abutment vt-mix utilisation idle-power scan-shift xprop
 SIGNOFF_JOBS ?= 3
+SIGNOFF_ARGS ?=
 
 signoff_verdict = tail -n 1 $(BUILD)/signoff/$(1).log | grep -q '^SIGNOFF PASS' || echo $(1) >> $(BUILD)/signoff/failed
 
@@ -234,7 +236,7 @@ signoff:
 	$(MAKE) tile-gds top-views
 	mkdir -p $(BUILD)/signoff
 	rm -f $(BUILD)/signoff/failed
-	signoff run signoff/gemm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gemm_tile \
+	signoff run signoff/gemm_tile.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gemm_tile \
 	  > $(BUILD)/signoff/gemm_tile.log 2>&1 & \
 	tile_run=$$!; \
 	$(MAKE) top-gds handoff || echo caloundra_gemm-build >> $(BUILD)/signoff/failed; \
@@ -244,7 +246,7 @@ signoff:
 	  $(MAKE) $$check > $(BUILD)/signoff/$$check.log 2>&1 || echo $$check >> $(BUILD)/signoff/failed; \
 	done & \
 	checks_run=$$!; \
-	signoff run signoff/caloundra_gemm.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/caloundra_gemm \
+	signoff run signoff/caloundra_gemm.toml $(SIGNOFF_ARGS) -j $(NUM_THREADS) --out $(BUILD)/signoff/caloundra_gemm \
 	  > $(BUILD)/signoff/caloundra_gemm.log 2>&1; \
 	wait $$checks_run; \
 	$(call signoff_verdict,caloundra_gemm)
