@@ -62,10 +62,15 @@ clean-top:
 
 # HAND-OFF VIEWS
 # The views for chip integration, from the routed top: GDS, abstract, Liberty at each corner (one session
-# each), netlist, SPEF and the constraints of both modes.
+# each), netlist, SPEF, the constraints of both modes with their port delays as numbers at each corner, and
+# the pin order. The tile's GDS, abstract and Liberty go with them.
 HANDOFF := $(BUILD)/handoff
 top_period_ps = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(c["port"] + " " + str(round(c["period_ns"] * 1000)) for c in json.load(open(sys.argv[1]))["clocks"]))' $(caloundra_gemm_JSON))
-handoff_files = $(addprefix $(HANDOFF)/caloundra_gemm,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+handoff_modes = func shift
+handoff_corners = ss tt ff
+handoff_files = $(addprefix $(HANDOFF)/caloundra_gemm,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .pins) \
+  $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(HANDOFF)/caloundra_gemm_$(mode)_$(corner).sdc)) \
+  $(addprefix $(HANDOFF)/gemm_tile,.gds .lef _ss.lib _tt.lib _ff.lib)
 
 $(HANDOFF)/caloundra_gemm.lef: $(TOP)/final.odb flow/abstract.tcl
 	mkdir -p $(@D)
@@ -79,13 +84,43 @@ $(HANDOFF)/caloundra_gemm_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(caloundra_
 	MACRO_LIBS_FF="$(caloundra_gemm_MACRO_LIBS_FF)" \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash -log $(TOP)/logs/handoff_$*.log flow/abstract.tcl
 
+# The constraints of each mode at each corner, for one session each.
+define handoff_sdc_rule
+$(HANDOFF)/caloundra_gemm_$(1)_$(2).sdc: $(TOP)/final.odb $(TOP)/final.spef $(caloundra_gemm_MACRO_VIEWS) constraints/caloundra_gemm_$(1).sdc flow/handoff_sdc.tcl
+	mkdir -p $$(@D)
+	INPUT=$$< OUTPUT=$$@ CORNER=$(2) SPEF=$(TOP)/final.spef SDC=constraints/caloundra_gemm_$(1).sdc \
+	MACRO_LIBS_SS="$(caloundra_gemm_MACRO_LIBS_SS)" MACRO_LIBS_TT="$(caloundra_gemm_MACRO_LIBS_TT)" \
+	MACRO_LIBS_FF="$(caloundra_gemm_MACRO_LIBS_FF)" \
+	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash -log $(TOP)/logs/handoff_$(1)_$(2).log flow/handoff_sdc.tcl
+endef
+$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+$(HANDOFF)/caloundra_gemm.pins: $(TOP)/final.odb flow/pin_order.py
+	mkdir -p $(@D)
+	$(OPENROAD) -python -exit -threads 1 -no_splash flow/pin_order.py --odb $< --out $@
+
 $(HANDOFF)/caloundra_gemm.%: $(TOP)/final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/caloundra_gemm_%.sdc: constraints/caloundra_gemm_%.sdc
+$(HANDOFF)/gemm_tile.gds: $(TILE)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/gemm_tile%: $(tile_views)%
 	mkdir -p $(@D)
 	cp $< $@
 
 .PHONY: handoff
 handoff: $(handoff_files)
+
+# RELEASED VIEWS
+# The abstract, Liberty, constraints and pin order of the top are committed under handoff/, and sign-off
+# holds them equal to a rebuild ([[rebuilt]] in signoff/caloundra_gemm.toml).
+released_views = $(addprefix caloundra_gemm,.lef _ss.lib _tt.lib _ff.lib .pins) \
+  $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),caloundra_gemm_$(mode)_$(corner).sdc))
+
+.PHONY: release-views
+release-views: $(addprefix $(HANDOFF)/,$(released_views))
+	mkdir -p handoff
+	cp $^ handoff/
