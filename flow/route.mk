@@ -21,7 +21,7 @@ gemm_tile_CLOCK_TREE ?= stock
 caloundra_gemm_CLOCK_TREE ?= own
 
 $(BUILD)/%/stamps/cts: $(BUILD)/%/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_root.tcl flow/top_clock_tree.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
+	$(call stamp,$< flow/cts.tcl flow/clock_root.tcl $(if $(filter own,$($*_CLOCK_TREE)),flow/top_clock_tree.tcl) flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
 	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $($*_CLOCK_VT) $($*_CLOCK_TREE))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
