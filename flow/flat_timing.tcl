@@ -217,6 +217,13 @@ if {$analysis in {compare both}} {
   # A tile pin's slack is that of the paths crossing it. Flat, those are the paths through the leaf
   # pins on the far side of the pin: the tile's own loads for an input and the loads outside the tile
   # for an output. With the models, the tile pin is itself a leaf pin.
+  # The slacks are read with CRPR off. With it on, OpenSTA 3.1.0's pin slack is not that of the paths
+  # through the pin: at an endpoint that also captures a path launched inside the same tile, the
+  # large credit of that path's common tile clock reaches the pin slacks upstream. On r12 at SS,
+  # a_in_last of tile 0,0 read 421.8 ps hold flat, while its worst path (report_checks -through) has
+  # 367.0 ps with its own 6.2 ps credit, and both read 360.8 ps with CRPR off. Interface paths share
+  # only the top's clock tree, which both views hold alike, so the views lose the same credit.
+  sta::set_crpr_enabled 0
   set channel [open $slacks.csv w]
   puts $channel "kind,instance,pin,direction,setup_ps,hold_ps"
   foreach tile $tiles {
@@ -263,6 +270,7 @@ if {$analysis in {compare both}} {
     puts $channel "port,,$name,$direction,[slack_value $port slack_max],[slack_value $port slack_min]"
   }
   close $channel
+  sta::set_crpr_enabled 1
 }
 
 # The clock insertion check reads the design up to here.

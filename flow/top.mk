@@ -19,7 +19,7 @@ endif
 tile_libs = $(foreach corner,ss tt ff,$(tile_views)_$(corner).lib)
 
 $(tile_views).stamp: $(tile_view_db) $(tile_view_spef) FORCE
-	$(call stamp,$< $(tile_view_spef) flow/abstract.tcl,$(VT_LIST) $(call json_period_ps,$(gemm_tile_JSON)))
+	$(call stamp,$< $(tile_view_spef) flow/abstract.tcl flow/interface_arcs.tcl $(gemm_tile_SDC_FUNC),$(VT_LIST) $(call json_period_ps,$(gemm_tile_JSON)))
 
 $(tile_views).lef: $(tile_views).stamp
 	mkdir -p $(@D) $(TOP)/logs
@@ -27,11 +27,13 @@ $(tile_views).lef: $(tile_views).stamp
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash -log $(TOP)/logs/tile_view.log flow/abstract.tcl
 
 # Each corner is written in a session of its own. Before the tile's clock tree is built its clock stays
-# ideal, as the top's does.
+# ideal, as the top's does. Views of the routed tile get their check and clock-to-output arcs measured
+# at slew and load index points, with the derates and mode of the tile's functional SDC
+# (flow/interface_arcs.tcl).
 $(tile_views)_%.lib: $(tile_views).stamp
 	mkdir -p $(@D) $(TOP)/logs
 	INPUT=$(tile_view_db) VIEW=$@ CORNER=$* VIEW_STAGE=$(tile_view_stage) CLOCKS="clk $(call json_period_ps,$(gemm_tile_JSON))" CLOCK_PROPAGATED=$(if $(filter place,$(tile_view_stage)),0,1) \
-	$(if $(tile_view_spef),SPEF=$(tile_view_spef)) \
+	$(if $(tile_view_spef),SPEF=$(tile_view_spef) INTERFACE_ARCS=1 BLOCK_SDC=$(gemm_tile_SDC_FUNC)) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash -log $(TOP)/logs/tile_view_$*.log flow/abstract.tcl
 
 # MACROS OF THE TOP
