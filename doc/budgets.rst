@@ -98,7 +98,9 @@ The split within each pair follows what each side has to do:
   its clock-to-output for the wires from the sequencer and the reset
   synchroniser, which cross the array.
 - Scan ports take 30% of the period, as at the top. In the shift mode every
-  port has 3000 ps (30% of 10 ns) with the same -30 ps minimum.
+  port has 3000 ps (30% of 10 ns) with the same -30 ps minimum. The scan
+  enable mode, which leaves ``scan_en`` free so that its own paths are timed
+  at the shift period, keeps these budgets.
 
 The trial synthesis also shows what the minimum delays cost. Outputs meet
 their 38 ps at the fast corner from clock-to-output alone, with about 5 ps to

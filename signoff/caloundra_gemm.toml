@@ -22,6 +22,24 @@ sdc = ["constraints/caloundra_gemm_func.sdc"]
 name = "shift"
 sdc = ["constraints/caloundra_gemm_shift.sdc"]
 
+# Scan enable switching between shift and capture, at the shift period.
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/caloundra_gemm_scan_enable.sdc"]
+
+# CLOCK AND PORTS OF THE SCAN ENABLE MODE
+[[timing.clock]]
+name = "clk"
+modes = ["scan_enable"]
+period_ns = 10.0                   # the shift period
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_enable"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
 # HARDENED TILE
 [[macro]]
 name = "gemm_tile"

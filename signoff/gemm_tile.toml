@@ -15,6 +15,18 @@ sdc = ["constraints/gemm_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/gemm_tile_shift.sdc"]
 
+# Scan enable switching between shift and capture, at the shift period.
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/gemm_tile_scan_enable.sdc"]
+
+# CLOCK
+[[timing.clock]]
+name = "clk"
+modes = ["scan_enable"]
+period_ns = 10.0                   # the shift period
+uncertainty_ns = [0.008, 0.030]
+
 # PORT BUDGETS
 # Derived in doc/budgets.rst from the tile-to-tile channel paths.
 [[timing.port]]
@@ -50,7 +62,7 @@ output_pct = [0.0, 30.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [-0.03, 3.0]
 output_ns = [-0.03, 3.0]
 
