@@ -55,11 +55,11 @@ write_timing_model -library_name ${cell}_$::env(VIEW_STAGE)_$::env(CORNER) -cell
 # The writer's check and clock-to-output arcs are replaced by arcs measured at the slew and load index
 # points, with the derates of the block's SDC inside the checks; flow/interface_arcs.tcl says why.
 if {[info exists ::env(INTERFACE_ARCS)] && $::env(INTERFACE_ARCS)} {
-  if {!$::env(CLOCK_PROPAGATED) || [llength $::env(CLOCKS)] != 2} {
-    utl::error FLW 96 "interface arcs are measured for one propagated clock"
+  if {!$::env(CLOCK_PROPAGATED)} {
+    utl::error FLW 96 "interface arcs are measured for propagated clocks"
   }
   source [file join [file dirname [info script]] interface_arcs.tcl]
-  interface_arcs::characterise $::env(VIEW) {*}$::env(CLOCKS)
+  interface_arcs::characterise $::env(VIEW) $::env(CLOCKS)
 }
 
 # This OpenSTA writes clock tree path arcs for an ideal clock too, from the unbuffered clock net, and

@@ -261,13 +261,28 @@ if {$analysis in {compare both}} {
     $pins finish
   }
 
+  # An input port without loads (the unused bits of reg_wdata) has no path, yet OpenSTA gives it the
+  # negative of its input delay as slack. It is written as untimed, as a tile pin without loads is.
   foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
     if {[llength [get_clocks -quiet $name]] > 0 || $name in $supplies || $direction ni {input output}} {
       continue
     }
-    puts $channel "port,,$name,$direction,[slack_value $port slack_max],[slack_value $port slack_min]"
+    set loads 0
+    set connected [[sta::find_pin $name] connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_leaf] && [$other is_load]} {
+        incr loads
+      }
+    }
+    $connected finish
+    if {$direction eq "input" && $loads == 0} {
+      puts $channel "port,,$name,$direction,,"
+    } else {
+      puts $channel "port,,$name,$direction,[slack_value $port slack_max],[slack_value $port slack_min]"
+    }
   }
   close $channel
   sta::set_crpr_enabled 1

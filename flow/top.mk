@@ -79,9 +79,13 @@ $(HANDOFF)/caloundra_gemm.lef: $(TOP)/final.odb flow/abstract.tcl
 	INPUT=$< VIEW=$@ \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash -log $(TOP)/logs/handoff_lef.log flow/abstract.tcl
 
-$(HANDOFF)/caloundra_gemm_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(caloundra_gemm_MACRO_VIEWS) flow/abstract.tcl
+# The Liberty views get check and clock-to-output arcs measured on both clocks with the derates, port
+# bounds and mode of the functional SDC (flow/interface_arcs.tcl), as the tile's do.
+$(HANDOFF)/caloundra_gemm_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(caloundra_gemm_MACRO_VIEWS) flow/abstract.tcl \
+  flow/interface_arcs.tcl constraints/caloundra_gemm_func.sdc
 	mkdir -p $(@D)
 	INPUT=$< VIEW=$@ CORNER=$* VIEW_STAGE=final CLOCKS="$(top_period_ps)" CLOCK_PROPAGATED=1 SPEF=$(TOP)/final.spef \
+	INTERFACE_ARCS=1 BLOCK_SDC=constraints/caloundra_gemm_func.sdc \
 	MACRO_LIBS_SS="$(caloundra_gemm_MACRO_LIBS_SS)" MACRO_LIBS_TT="$(caloundra_gemm_MACRO_LIBS_TT)" \
 	MACRO_LIBS_FF="$(caloundra_gemm_MACRO_LIBS_FF)" \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash -log $(TOP)/logs/handoff_$*.log flow/abstract.tcl
