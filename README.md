@@ -95,10 +95,17 @@ lock,design,bench,coverage,mutants` at both levels, the tile through
 placement with the floorplan check and its own failing case, and `signoff
 run --early` at both levels. It ends with a line `ci: N passed, M failed`.
 
-`make signoff` rebuilds both levels from the RTL to GDS, writes the hand-off
-views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
-SDC of the top), runs `signoff run` at each level and then the project's
-own checks, which sign-off does not make:
+`make signoff` rebuilds both levels from the RTL to GDS, passes each routed
+database through the ECO stage (`flow/eco.tcl`, which repairs hold where an
+endpoint misses and otherwise changes nothing), writes the hand-off views
+(`make handoff`: GDS, LEF and Liberty at SS, TT and FF of the top and the
+tile, the top's netlist, SPEF, pin order and the constraints of both modes at
+each corner with port delays as numbers), runs `signoff run` at each level in
+three modes (`func`, `shift`, and `scan_enable`, which times `scan_en` itself
+at the shift period) and then the project's own checks, which sign-off does
+not make. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the build.
+`make release-views` copies the top's LEF, Liberty, constraints and pin order
+into `handoff/`.
 
 | Target | Checks |
 |---|---|
