@@ -231,18 +231,22 @@ SIGNOFF_ARGS ?=
 
 signoff_verdict = tail -n 1 $(BUILD)/signoff/$(1).log | grep -q '^SIGNOFF PASS' || echo $(1) >> $(BUILD)/signoff/failed
 
+# Make runs a recipe line that calls make even in a dry run, so the lines that also start sign-off stop
+# there under make -n.
+dry_run_stop = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo "signoff: sign-off is not started in a dry run"; exit 0;)
+
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-gds top-views
 	mkdir -p $(BUILD)/signoff
 	rm -f $(BUILD)/signoff/failed
-	signoff run signoff/gemm_tile.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gemm_tile \
+	$(dry_run_stop) signoff run signoff/gemm_tile.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gemm_tile \
 	  > $(BUILD)/signoff/gemm_tile.log 2>&1 & \
 	tile_run=$$!; \
 	$(MAKE) top-gds handoff || echo caloundra_gemm-build >> $(BUILD)/signoff/failed; \
 	wait $$tile_run; \
 	$(call signoff_verdict,gemm_tile)
-	for check in $(PROJECT_CHECKS); do \
+	$(dry_run_stop) for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check > $(BUILD)/signoff/$$check.log 2>&1 || echo $$check >> $(BUILD)/signoff/failed; \
 	done & \
 	checks_run=$$!; \

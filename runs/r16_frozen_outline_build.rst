@@ -1,0 +1,88 @@
+R16: both levels on the frozen outline
+======================================
+
+This build carries what r12 did not: the frozen outline (tile 78.57 um, top
+482.76 x 402.30 um), the top's own clock trunk with a tap at every SRAM clock
+pin, the top's grid and bump feed points of r15, the ECO stage between
+routing and GDS, the tile views with measured interface arcs, and the
+``scan_enable`` sign-off mode. It ran in the release clone, where stages
+rerun only on new content, so r12's synthesis of both levels was reused
+(same RTL and scripts).
+
+How it ran
+----------
+
+- ``make tile-gds`` at ``c8ae004`` (20:52 to 21:35 UTC): the tile from its
+  floorplan to GDS on 8 threads.
+- ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=2 SIGNOFF_ARGS=--record`` at
+  ``83b4b0f`` from 22:31 UTC: the tile's ECO stage (no hold miss, so no
+  change), its views with measured interface arcs, the tile's whole sign-off
+  beside the top's build, and the top from its floorplan. Sign-off
+  configuration and constraints of later commits were pulled into the clone
+  before the runs that read them (``scan_enable`` mode, ``cb33ce5``).
+- Three starts were stopped. A dry run of ``make signoff`` started the
+  tile's sign-off for real, because its recipe line also calls make. The
+  next start reran the tile's clock tree, whose stamp had changed, and the
+  one after was stopped at the top's placement to take in the measured tile
+  views (``83b4b0f``).
+- The tile's clock tree stage was not rerun for ``2b38d66``, which changed
+  only a comment in ``flow/cts.tcl`` and the own tree in
+  ``flow/top_clock_tree.tcl``, then part of every level's stamp (``e9a4700``
+  limits it to the top). The tile's stamp was rewritten with ``make
+  build/gemm_tile/stamps/cts`` and ``4_cts.odb`` touched, so that r16's
+  tile is the one routed at ``c8ae004``. A clean checkout rebuilds it.
+
+Tile
+----
+
+SIGNOFF PASS, 27 checks passed (not applicable: frozen, macros, antenna,
+rebuilt, levels, faults; record written). A second run of the timing checks
+with the ``scan_enable`` mode passed all six and renewed the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r12 (79.11 um)
+     - r16 (78.57 um, frozen)
+   * - Start utilisation
+     - 58.1%
+     - 58.4%
+   * - Placed cells, cell area
+     - 29,894, 3,691 um2
+     - 29,629, 3,670 um2
+   * - Setup at SS, hold at FF
+     - +13.9 ps, +8.5 ps
+     - +15.8 ps, +12.6 ps
+   * - Power (workload, TT)
+     - 3.37 mW
+     - 3.35 mW
+   * - Static IR drop (fed at the top's via stacks)
+     - 0.70%
+     - 0.098% (limit 0.75%)
+   * - Mutants killed
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - ``scan_enable`` mode, worst hold
+     - not timed
+     - passes (r12's database: +25.3 ps at FF)
+
+Top
+---
+
+Placement on the frozen outline started at 59.3% and placed 26,453 cells
+(60.0% utilisation, WNS -2.1 ps at SS with ideal clocks). The own tree's
+flop groups, tile branches and the 16 SRAM taps were balanced to 432 ps at
+SS on placement parasitics (groups' means 425 to 440 ps):
+
+::
+
+   [INFO FLW-0085] clock tree: target 432.0 ps at the flops, tiles' internal 147.1 ps
+
+After the tree and repair (4,901 hold buffers, r12 4,676), setup at SS was
+-48.8 ps on 2 endpoints and hold at FF +14.7 ps on estimated parasitics. The
+route stage's global route needed 12 rounds to clear overflow (r12 4), on 7%
+fewer resources, and ended with none. Repair there left setup at +5.1 ps
+and hold at +20.0 ps.
+
+RESULT_TOP
