@@ -2,57 +2,147 @@ Integration notes
 =================
 
 These notes are for the team that places 512 copies of ``caloundra_gemm``
-on the accelerator die. The behaviour at the ports is specified in
-``doc/interface.rst``. Figures come from the trial placement (runs r03 and
-r04) and are estimates until the macro is routed and signed off.
+on the accelerator die and times and powers them from the hand-off views.
+The behaviour at the ports is specified in ``doc/interface.rst``. Figures
+name the run that gave them. Every figure at the top rests on the SRAMs'
+typical-only Liberty views and is an estimate.
 
-Abutment
---------
+Abutment and orientation
+------------------------
 
-Macros are abutted east to west in rows. The load link enters on M6 on the
-west edge, in the north part of the die, and leaves on the east edge at the
-same offsets and on the same layer, so the ``link_out_*`` pins of one macro
-meet the ``link_in_*`` pins of its east neighbour pin for pin. Both sides of
-that joint are timed flop to flop with a 500 ps budget each, which is why no
-logic sits between the link pins and their registers. The link of a row
-needs no stall or acknowledge: each beat reaches the macro ``k`` places
-down the row ``k`` cycles after the first.
+Every copy is placed in orientation R0, and copies abut east to west in
+rows. The load link enters on M6 on the west edge, in the north part of the
+die, and leaves on the east edge at the same offsets and on the same layer,
+so the ``link_out_*`` pins of one macro meet the ``link_in_*`` pins of its
+east neighbour pin for pin. A mirrored copy would put its link inputs on
+the east edge, so copies must not be flipped about the vertical axis. The
+pin order file (``handoff/caloundra_gemm.pins``) lists every pin with its
+edge, offset and layer.
 
-Programming a macro
--------------------
+Both sides of the link joint are timed flop to flop with a 500 ps budget
+each, counted from the mean clock arrival at the macro's registers, which is
+why no logic sits between the link pins and their registers. The link of a
+row needs no stall or acknowledge: each beat reaches the macro ``k`` places
+down the row ``k`` cycles after the first. ``make abutment`` times two
+abutted copies joined by their hand-off views at SS, TT and FF, and checks
+that every link pin meets its partner. On r12 the link met setup with
+85.2 ps to spare at SS, with the clock pins of both copies at the same
+arrival.
 
-1. Release ``reg_rst_n`` and ``rst_n`` with both clocks running (at least 8
-   cycles of each clock in reset).
-2. Write the macro's id to ID, which also sets VALID, and the A and B
-   formats of each buffer to FORMAT.
-3. Send the 512 beats of a block for either buffer (256 A, 256 B, any
-   order), and then for the other buffer if a second block follows.
-4. Set CONTROL.RUN. Blocks then run in the order in which their buffers
-   became full, and their results leave on the result port in the same
-   order, each block in row-major order.
-5. Read FLAGS for the arithmetic flags and OVERRUN, and write ones to clear
-   them.
-
-After a core reset of one macro its VALID bit is clear, so the host must
-write the id again before loading it. The link keeps running through the
-reset for the macros east of it.
-
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk`` enters on the south edge below the middle of the tile array. The
-insertion delay from the pin to any flop is budgeted at 566 ps nominal at SS
-(595 ps after the 5% derate), so that the latency across a row of macros
-stays balanced. ``reg_clk`` is asynchronous and may come from any 100 MHz
-source. Both resets are asynchronous inputs, synchronised inside.
+macro's own tree is balanced, so the chip's tree must deliver ``clk`` to the
+``clk`` pin of every copy at the same time. Any skew between the pins of two
+neighbouring copies comes out of the link budget of their joint.
+
+The insertion from the ``clk`` pin to the flops, tiles included, read flat
+by ``make clock-insertion`` (latest under the late derate, earliest under
+the early derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest flop (ps)
+     - Latest flop (ps)
+     - ``reg_clk``, earliest to latest (ps)
+   * - SS
+     - 338.3
+     - 536.8
+     - 54.0 to 65.1
+   * - TT
+     - 259.0
+     - 424.8
+     - 40.1 to 48.3
+   * - FF
+     - 216.6
+     - 365.7
+     - 33.1 to 39.9
+
+These are r12's figures, with the stock tree, whose skew (up to 198.5 ps)
+misses the 100 ps limit. The own tree of r16 balances the top's flops, the
+tile branches and every SRAM clock pin to one arrival, and its flat figures
+replace these once its sign-off has run.
+
+The hand-off Liberty carries the insertion on its interface arcs, and the
+hand-off SDC files give each port delay as a number that includes the
+clock's arrival at the registers at that corner.
+
+``reg_clk`` is asynchronous to ``clk`` and may come from any 100 MHz source.
+It reaches only the register port's own registers (35 flops, which form scan
+chain 16), and crosses into ``clk`` through two-flop synchronisers.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
+asynchronous inputs, each sampled by a two-flop synchroniser in the domain
+that it resets, so a reset takes effect and ends on the third rising edge of
+that domain's clock. Each must be held low for at least 8 cycles of its own
+clock with both clocks running.
+
+- A core reset alone clears the registers, empties both operand buffers and
+  discards the block in progress. The load link keeps running through it,
+  so the macros east of a reset copy keep receiving their beats. After the
+  reset the id's VALID bit is clear, and the host must write the id again
+  before the copy loads operands.
+- A register port reset alone returns the handshake to idle and leaves the
+  core and its registers as they are. An access in flight may or may not
+  have been applied, and is not acknowledged.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk`` (``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+``reg_ack``, ``reg_rdata``). The host holds address, data and direction
+until the acknowledge rises. The port's delays are budgeted at 4 ns of the
+10 ns period on each side. The register map is in ``doc/interface.rst``.
+
+Scan
+----
+
+``scan_en`` high selects the scan input of every flop and opens every clock
+gate through its test enable. Shift runs at 10 ns on both clocks. The
+chains are stitched in the layout, each ``clk`` chain starting in its tile
+and continuing through the top's flops. Every chain ends on the
+``scan_out`` gate, which holds the output low while ``scan_en`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Stages (r12)
+     - Output
+   * - 0 to 15
+     - ``scan_in[c]``, ``scan_out[c]``
+     - ``clk``
+     - 2,388 each (2,382 for chain 3), 2,074 of them in the tile
+     - as shifted in
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``reg_clk``
+     - 35
+     - inverted
+
+Every stage is an ASAP7 SDFH flop, whose output is inverted, and the
+inverters on the chain make up for it except on chain 16. The lengths follow
+the final netlist and change with each build, so the test program must take
+them from ``make scan-shift``'s report of the released build. The scan
+enable is timed at the shift period by the ``scan_enable`` sign-off mode.
 
 Power
 -----
 
 The macro's supply straps are VDD and VSS pairs of 1.6 um on M8 and M9,
 every 9.6 um, and they run to the macro's edges so that abutted copies join.
-The static IR-drop limit of 3% per rail is shared as 0.75% in the tile and
-2.25% in the top.
+The LEF abstract gives them as pins for the chip's grid. The static IR-drop
+limit of 3% per rail is shared as 0.75% in the tile and 2.25% in the top. The tile reads 0.098% when fed at the top's via stacks
+(r16).
 
 The top's IR analysis assumes flip-chip bumps on a square grid of 57.6 um for
 each rail, the VSS grid offset by (28.8, 28.8) um from the VDD grid, so that
@@ -67,8 +157,40 @@ bump map must be checked against it.
 Views
 -----
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty models at SS, TT
-and FF, the netlist, the SPEF and both modes' SDC into ``build/handoff``.
-No view is released yet. r12 wrote them from a top that is not signed off,
-and its Liberty models differ from flat timing by up to 358 ps at the ports,
-against the 10 ps that the chip's timing needs.
+``make handoff`` writes into ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``caloundra_gemm.gds``, ``gemm_tile.gds``
+     - Layout of the top, streamed with the tiles, and of the tile
+   * - ``caloundra_gemm.lef``, ``gemm_tile.lef``
+     - Abstracts with pins at their drawn layers and offsets
+   * - ``caloundra_gemm_{ss,tt,ff}.lib``, ``gemm_tile_{ss,tt,ff}.lib``
+     - Timing models, one session for each corner
+   * - ``caloundra_gemm_{func,shift}_{ss,tt,ff}.sdc``
+     - Constraints of each mode at each corner, port delays as numbers
+   * - ``caloundra_gemm.pins``
+     - Pin order, from the final database
+   * - ``caloundra_gemm.v``, ``caloundra_gemm.spef``
+     - Netlist and parasitics
+
+``make release-views`` copies the top's LEF, Liberty, constraints and pin
+order into ``handoff/`` in the repository, where sign-off checks that they
+equal a rebuild. The tile's Liberty and the top's carry interface arcs
+measured through the timer at the slew and load index points, with the
+derates of the functional constraints inside the checks and an early and a
+late clock-to-output arc. On r12's databases they match flat timing within
+6.2 ps at the tile pins and within 16.1 ps at the top's ports at SS (9.1 ps
+at FF), the worst being ``scan_in[1]``, whose first buffer sits 149 um from
+the pin. No view is released from a signed-off top yet.
+
+Estimates
+---------
+
+The SRAM views are characterised at the typical corner only, and the
+constraints give them a 10% derate in place of the cells' 5%. Every timing
+and power figure at the top that includes an SRAM is an estimate for that
+reason, and so are the power figures, which come from zero-delay activity.
