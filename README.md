@@ -26,21 +26,23 @@ assertions of `55fa7c5` (reasons in [r09](runs/r09_top_route_signoff.rst)),
 and the tiles' `scan_in` on the top's `scan_in[c]` ports (`be66042`, for
 r09's equivalence miss at the tiles' pins).
 
-`make signoff` has run end to end from a clean checkout of commit `63cb72a`
-(r12, [runs/r12_make_signoff.rst](runs/r12_make_signoff.rst)). The tile is
-signed off: SIGNOFF PASS, 27 checks passed. The top is built to GDS with its
-hand-off views, and its whole sign-off run gives SIGNOFF FAIL, with each
-failing item and its cause in r12 and `signoff/pending`. Nothing at the top
-is signed off.
+The latest build, r16 ([runs/r16_frozen_outline_build.rst](runs/r16_frozen_outline_build.rst)),
+is the first on the frozen outline. It carries the top's own clock tree with
+a tap at every SRAM clock pin, the top's grid and bump feed points of r15, the
+ECO stage, the tile views with measured interface arcs and the `scan_enable`
+sign-off mode. Its tile is signed off: SIGNOFF PASS, 27 checks passed. Its
+top was still being routed when these figures were written, and nothing at
+the top is signed off. The last whole sign-off of the top is r12's
+([runs/r12_make_signoff.rst](runs/r12_make_signoff.rst), commit `63cb72a`,
+stock tree, outline before the freeze): SIGNOFF FAIL, with each miss in
+`signoff/pending`. Release 1.0 has not been made, because it needs one
+`make signoff` from a clean checkout with both levels signed off.
 
-The figures below come from r12 (both levels, files of commit `63cb72a`,
-built from an empty build folder) unless the row names another run. Later
-commits change the flow without a routed build yet: the top's own clock
-trunk and register taps ([r14](runs/r14_top_clock_tree_trial.rst)), the
-top's power grid and IR feed points ([r15](runs/r15_top_ir_trials.rst)), and
-the frozen outline (`c09a044`), which makes the next tile 78.57 um square
-instead of r12's 79.11 um, so the tile's sign-off is to be repeated on it.
-Figures at the top rest on the SRAMs' typical-only views and are estimates.
+The figures below come from r16 where the row names it (tile: routed at
+`c8ae004`, views and whole sign-off at `83b4b0f`, the `scan_enable` timing
+run with the configuration of `cb33ce5`), and otherwise from r12 (files of
+commit `63cb72a`). Figures at
+the top rest on the SRAMs' typical-only views and are estimates.
 
 ## Targets and results
 
@@ -50,21 +52,21 @@ Figures at the top rest on the SRAMs' typical-only views and are estimates.
 | Block latency | at most 350 cycles | 344 | bench `workload`, r12 |
 | Bench | BENCH PASS in every run | tile 11 of 11, top 15 of 15 | r12 |
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | r12 |
-| Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 19 of 20; top 28 of 30, 18 of 20 | r12 |
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks passed | [r12](runs/r12_make_signoff.rst) |
+| Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 19 of 20 (r16); top 28 of 30, 18 of 20 (r12); the seven survivors cannot be seen at the ports ([doc/verification.rst](doc/verification.rst)) | r12, r16 |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 checks passed, on the frozen outline; the `scan_enable` mode's six timing checks pass as well | [r16](runs/r16_frozen_outline_build.rst) |
 | Top sign-off | SIGNOFF PASS | FAIL: 22 checks passed; equiv, rtl and drc failed only on pending rows that nothing failed under (removed since), record on r09's recorded figures; ir, slack, clocks and electrical open | [r12](runs/r12_make_signoff.rst) |
-| Setup and hold, tile | no violation | setup +13.9 ps at SS, hold +8.5 ps at FF | r12 |
+| Setup and hold, tile | no violation | setup +15.8 ps at SS, hold +12.6 ps at FF | r16 |
 | Setup and hold, top | no violation at any corner | with the tile's views: setup -49.3 ps at SS (14 `link_out_data` endpoints), +70.7 ps at TT; hold +3.6 ps at FF | r12 |
 | Setup and hold, flat | no violation at any corner | setup -18.4 ps at SS (6 endpoints), +90.4 ps at TT, +160.0 ps at FF; hold +3.6 ps at FF | `make flat-timing`, r12 |
-| Views against flat timing | within 10 ps on interface paths | tile views up to 117.5 ps at the tile pins; the top's hand-off views up to 358.4 ps at its ports (missed) | `make flat-timing`, r12 |
-| Tile size | about 23,000 cells (46,000 in the limits) | 27,338 synthesised, 29,894 routed; PE_COLS = 4 | [r01](runs/r01_tile_sizing.rst), r12 |
+| Views against flat timing | within 10 ps on interface paths | with the measured interface arcs, on r12's databases: at most 6.2 ps at the tile pins; at the top's ports 16.1 ps at SS and 12.3 ps at TT on `scan_in[1]` (missed), 9.1 ps at FF; r12's own views missed by 117.5 and 358.4 ps | `make flat-timing` on r12 |
+| Tile size | about 23,000 cells (46,000 in the limits) | 27,338 synthesised, 29,629 routed; PE_COLS = 4 | [r01](runs/r01_tile_sizing.rst), r16 |
 | Top's own logic | about 16,000 cells (32,000 in the limits) | 22,559 synthesised, 32,247 routed | r12 |
 | SLVT share | at most 35% of cells | tile 5.3%, top 5.6%, whole macro 5.3% | `make vt-mix`, r12 |
-| Outline | 1.2:1 | frozen at 482.76 x 402.30 um (r09's, from `c09a044`); r12 was built at 491.18 x 409.32 um | [r04](runs/r04_top_placement.rst), r12 |
-| Tile | square, 58% starting utilisation | frozen at 78.57 um square; r12's tile was 79.11 um, 58.1% at the start, 62.8% routed | `make utilisation`, r12 |
-| Channels | at most 10 um | 7.83 um on the frozen outline, 9.45 um in r12 | r04, r12 |
+| Outline | 1.2:1, die area at most 194,215 um2 (top) and 6,174 um2 (tile) | 482.76 x 402.30 um (194,214 um2) and 78.57 um square (6,173.2 um2), frozen in `c09a044`; r12 was built at 491.18 x 409.32 um | [r04](runs/r04_top_placement.rst), r16 |
+| Tile | square, 58% starting utilisation | 78.57 um square, 58.4% at the start, 62.9% routed | r16 (floorplan log, sign-off's areas) |
+| Channels | at most 10 um | 7.83 um | r16 |
 | Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included | flat, after the derate: insertion at most 536.8 ps at SS (met); skew 198.5 ps at SS, 165.8 at TT, 149.2 at FF (missed) | `make clock-insertion`, r12 |
-| Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.70% (0.10% with the feed points of r15); top: not measured in r12, 2.004% and 2.026% on r09's layout with r15's grid (within 2.25%, not yet on a routed build) | r12, [r15](runs/r15_top_ir_trials.rst) |
+| Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098% (r16, fed at the top's via stacks); top: 2.004% and 2.026% on r09's layout with r15's grid, which r16 carries but has not measured | r16, [r15](runs/r15_top_ir_trials.rst) |
 | Idle power | at most 15% of full load | 13.41%: 12.12 mW idle against 90.39 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r12 |
 | Routing | no overflow, no router marker, no open or short | tile and top clean | r12 |
 | DRC, LVS | clean | tile: pass; top: pass (410 of 2,050 windows, as the command samples them) | r12 |
@@ -127,30 +129,32 @@ changes. `make pictures` redraws the placement pictures and the routed top's pic
 
 Closed: scan chains stitched at both levels with each clk chain starting at
 its tile, the clock trees, routing, fill and GDS of both levels, `make
-signoff` from a clean checkout to GDS, hand-off views and a whole sign-off
-run at each level (r12: the tile passes, the top fails with its misses
-listed), the project's checks with their self-tests, coverage in CI, the
-second review's cases (S1 to S4 in [doc/design_review.rst](doc/design_review.rst)),
-and the RTL freeze with its outline.
+signoff` from a clean checkout to GDS (r12), hand-off views with constraints
+by mode and corner and a pin order, the ECO stage in every build, the
+`scan_enable` sign-off mode, the tile's sign-off on the frozen outline (r16),
+the tile's Liberty views within 10 ps of flat timing (on r12's databases),
+the project's checks with their self-tests, coverage in CI, both reviews'
+cases (S1 to S4 in [doc/design_review.rst](doc/design_review.rst)), the
+notes for the chip team ([doc/integration.rst](doc/integration.rst)), and
+the RTL freeze with its outline.
 
 Open, each in `signoff/pending` with its figure where sign-off judges it:
 
-- top setup and slew at the `link_out_data` ports (-49.3 ps at SS, 9 pins
-  over the slew limit): hold repair put delay cells at the ports, because
-  the stock tree clocks those registers first;
-- the top's clock tree: flat skew 149 to 199 ps against 100. The top's own
-  trunk and taps (r14) bring the flop groups' means within 16 ps on the
-  placed r09 top, and the SRAM pins still spread over 193 ps; it is not yet
-  routed;
-- the top's IR drop: 2.004% and 2.026% on r09's layout with the grid and
-  bump pads of r15, within the top's new share of 2.25% but not yet in a
-  routed build; the DRC and routing of that grid are unknown;
-- clock slew at TT: 74.2 ps against 60 ps on 10 flops of the A feed;
-- the Liberty views against flat timing: up to 117.5 ps at the tile pins and
-  358.4 ps at the top's ports, against 10 ps;
-- `runs/signoff.csv` still holds r09's figures for the top, to be recorded
-  with the next build on the frozen outline;
-- the B stream's valid and last travel through every tile but are never
-  read, which the tile's mutant survivors show;
-- the top has no clock gates of its own, so idle power rests on the tiles'
-  gates.
+- the top of r16: routing, the ECO stage, the hand-off views, the whole
+  sign-off run, the project's checks and the record of its figures in
+  `runs/signoff.csv`, which still holds r09's figures for the top;
+- top setup and slew at the `link_out_data` ports (r12: -49.3 ps at SS, 9
+  pins over the slew limit), which r16's own tree is meant to clear;
+- the flat skew (r12: 149 to 199 ps against 100) and the clock slew at TT
+  (r12: 74.2 ps against 60 on 10 flops of the A feed), to be read on r16's
+  own tree;
+- the top's IR drop on r16's grid (r15: 2.004% and 2.026% on r09's layout,
+  within the new share of 2.25%) and the DRC of that grid;
+- the top's Liberty views at `scan_in[1]`: 16.1 ps at SS against 10 ps on
+  r12's databases, because its first buffer sits 149 um from the pin;
+- release 1.0, which waits for a clean `make signoff` with both levels
+  signed off;
+- kept as they are, with no design change: the B stream's valid and last,
+  which travel through every tile unread (mutant survivors with no test that
+  can reach them), and the top's registers without clock gates of their own,
+  whose idle power is within the limit (13.41%, r12, an estimate).
