@@ -178,6 +178,17 @@ SRAMs for the top).
      - 4,523
      - r12
 
+   * - r5
+     - gemm_tile
+     - frozen outline, whole sign-off
+     - +15.8
+     - 0.0
+     - +12.6 ps at FF
+     - 0
+     - 0
+     - 3,670
+     - r16
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
 in r10, r11, r13, r14 and r15.
