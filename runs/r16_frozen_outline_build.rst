@@ -85,4 +85,64 @@ route stage's global route needed 12 rounds to clear overflow (r12 4), on 7%
 fewer resources, and ended with none. Repair there left setup at +5.1 ps
 and hold at +20.0 ps.
 
-RESULT_TOP
+Detailed routing took 2 hours 25 minutes on 8 threads (r12: 1 hour 30
+minutes). It started from 10,437 violations (r12: 7,160), stood at 17 on M3
+(10 spacing, 7 shorts) from the 6th to the 30th iteration, and cleared them
+in the 43rd. The ECO stage found no hold miss and passed the database
+through:
+
+::
+
+   hold endpoints under 10.0 ps at any corner, scan_en free: 2, under 0 ps: 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (after detailed routing, tile views, flow's extraction)
+     - r12
+     - r16
+   * - Setup at SS
+     - -59.4 ps, 19 endpoints
+     - -26.5 ps, 7 endpoints (TNS -95.6 ps), all at ``link_out_data`` ports
+   * - Setup at TT and FF
+     - +70.7 ps, +147.0 ps
+     - +84.2 ps, +157.2 ps
+   * - Hold at SS, TT, FF
+     - +3.6 ps at FF
+     - +24.7 ps, +18.5 ps, +4.7 ps
+   * - Router violations, overflow
+     - 0, 0
+     - 0, 0
+   * - Slew over 320 ps at SS
+     - 9 pins (sign-off)
+     - 16 pins in the flow's report, worst 459 ps (``place9218/A``)
+
+The worst path leaves ``link_out_data[133]``'s register, clocked at 372.8 ps
+against the mean's 405.5 ps, and crosses most of the die through two BUFx3
+and a BUFx16f to the port buffer, which hold repair had made an HB2xp67
+delay cell. The port registers sit far from the east edge, so the own tree
+alone does not clear the output budget. The SRAM clock pin of
+``u_operand_buffer.g_buffer[0].g_operand[0].g_half[1]`` reads 297.3 ps at
+SS after routing against 436.4 ps for the latest flop, although its tap was
+balanced to 425 ps on placement. Both are open.
+
+The top's whole sign-off started at 02:16 UTC on the ECO's output, beside
+the hand-off views and the project's checks. A ``make handoff`` started
+beside it rewrote the tile's LEF and SS Liberty with the code of
+``365b727`` before it was stopped, because ``-o`` on the views' stamp did
+not hold them. That code gives a byte-identical SS view on r12's tile, and
+the LEF comes from the same database. The hand-off views were then written
+by running each rule's command directly.
+
+When this record was written the top's sign-off and the project's checks
+had not finished, so r16 gives no sign-off verdict, flat timing, clock
+insertion, IR drop or DRC figure for the top yet.
+
+Not checked
+-----------
+
+- The top's whole sign-off, the project's checks and the record of the
+  top's figures in ``runs/signoff.csv``.
+- Whether the regenerated tile LEF and SS Liberty equal the ones the top
+  was built with (the older files were overwritten).
+

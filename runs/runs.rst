@@ -189,6 +189,17 @@ SRAMs for the top).
      - 3,670
      - r16
 
+   * - t7
+     - caloundra_gemm
+     - frozen outline, own tree, detailed route, ECO (no change), GDS
+     - -26.5
+     - -0.10
+     - +4.7 ps at FF
+     - 0
+     - 0 router
+     - 4,525
+     - r16
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
 in r10, r11, r13, r14 and r15.

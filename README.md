@@ -31,8 +31,10 @@ is the first on the frozen outline. It carries the top's own clock tree with
 a tap at every SRAM clock pin, the top's grid and bump feed points of r15, the
 ECO stage, the tile views with measured interface arcs and the `scan_enable`
 sign-off mode. Its tile is signed off: SIGNOFF PASS, 27 checks passed. Its
-top was still being routed when these figures were written, and nothing at
-the top is signed off. The last whole sign-off of the top is r12's
+top is routed with no router violation and passed the ECO stage unchanged
+(setup -26.5 ps at SS on 7 `link_out_data` ports, hold +4.7 ps at FF, on the
+flow's extraction). Its sign-off had not finished when these figures were
+written, and nothing at the top is signed off. The last whole sign-off of the top is r12's
 ([runs/r12_make_signoff.rst](runs/r12_make_signoff.rst), commit `63cb72a`,
 stock tree, outline before the freeze): SIGNOFF FAIL, with each miss in
 `signoff/pending`. Release 1.0 has not been made, because it needs one
@@ -140,11 +142,15 @@ the RTL freeze with its outline.
 
 Open, each in `signoff/pending` with its figure where sign-off judges it:
 
-- the top of r16: routing, the ECO stage, the hand-off views, the whole
-  sign-off run, the project's checks and the record of its figures in
-  `runs/signoff.csv`, which still holds r09's figures for the top;
-- top setup and slew at the `link_out_data` ports (r12: -49.3 ps at SS, 9
-  pins over the slew limit), which r16's own tree is meant to clear;
+- the top of r16: the whole sign-off run, the project's checks and the
+  record of its figures in `runs/signoff.csv`, which still holds r09's
+  figures for the top;
+- top setup and slew at the `link_out_data` ports: r16 reads -26.5 ps at SS
+  on 7 ports after routing (r12: -49.3 ps at sign-off). The own tree clocks
+  the port registers near the mean, but they sit far from the east edge and
+  their port buffers became delay cells in hold repair;
+- one operand SRAM's clock pin at 297 ps at SS after routing against 436 ps
+  for the latest flop in r16, although its tap was balanced on placement;
 - the flat skew (r12: 149 to 199 ps against 100) and the clock slew at TT
   (r12: 74.2 ps against 60 on 10 flops of the A feed), to be read on r16's
   own tree;
