@@ -101,3 +101,21 @@ reason = "read data bits 30:9, which no register implements, read as zero"
 what = "unread_input"
 names = ["reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "write data bits 31:9, which no register implements, are ignored"
+
+# RELEASED VIEWS
+# Written by make handoff and copied under handoff/ by make release-views.
+[[rebuilt]]
+committed = "handoff/caloundra_gemm.lef"
+built = "build/handoff/caloundra_gemm.lef"
+
+[[rebuilt]]
+committed = "handoff/caloundra_gemm_*.lib"
+built = "build/handoff/caloundra_gemm_*.lib"
+
+[[rebuilt]]
+committed = "handoff/caloundra_gemm_*.sdc"
+built = "build/handoff/caloundra_gemm_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/caloundra_gemm.pins"
+built = "build/handoff/caloundra_gemm.pins"
