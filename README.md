@@ -58,23 +58,23 @@ the top rest on the SRAMs' typical-only views and are estimates.
 | Tile sign-off | SIGNOFF PASS | PASS, 27 checks passed, on the frozen outline; the `scan_enable` mode's six timing checks pass as well | [r16](runs/r16_frozen_outline_build.rst) |
 | Top sign-off | SIGNOFF PASS | FAIL: 22 checks passed; equiv, rtl and drc failed only on pending rows that nothing failed under (removed since), record on r09's recorded figures; ir, slack, clocks and electrical open | [r12](runs/r12_make_signoff.rst) |
 | Setup and hold, tile | no violation | setup +15.8 ps at SS, hold +12.6 ps at FF | r16 |
-| Setup and hold, top | no violation at any corner | with the tile's views: setup -49.3 ps at SS (14 `link_out_data` endpoints), +70.7 ps at TT; hold +3.6 ps at FF | r12 |
-| Setup and hold, flat | no violation at any corner | setup -18.4 ps at SS (6 endpoints), +90.4 ps at TT, +160.0 ps at FF; hold +3.6 ps at FF | `make flat-timing`, r12 |
-| Views against flat timing | within 10 ps on interface paths | with the measured interface arcs, on r12's databases: at most 6.2 ps at the tile pins; at the top's ports 16.1 ps at SS and 12.3 ps at TT on `scan_in[1]` (missed), 9.1 ps at FF; r12's own views missed by 117.5 and 358.4 ps | `make flat-timing` on r12 |
+| Setup and hold, top | no violation at any corner | with the tile's views: setup -32.1 ps at SS on 14 `link_out_data` ports (0.157 ns in all), every other setup and hold item met in the `func`, `shift` and `scan_enable` modes at SS, TT and FF | r16 |
+| Setup and hold, flat | no violation at any corner | setup -7.4 ps at SS (9 `link_out_data` ports), +94.1 ps at TT, +159.4 ps at FF; hold +4.7 ps at FF | `make flat-timing`, r16 |
+| Views against flat timing | within 10 ps on interface paths | with the measured interface arcs (r16): tile pins within 7.7 ps but for tile 0,0's `a_in_last` (setup +42.6 ps) and `b_in_last` (hold +42.9 ps); top ports within 7.7 ps but for `scan_in[13]` (13.5 ps at SS, 10.8 at TT, 8.6 at FF) | `make flat-timing`, r16 |
 | Tile size | about 23,000 cells (46,000 in the limits) | 27,338 synthesised, 29,629 routed; PE_COLS = 4 | [r01](runs/r01_tile_sizing.rst), r16 |
-| Top's own logic | about 16,000 cells (32,000 in the limits) | 22,559 synthesised, 32,247 routed | r12 |
-| SLVT share | at most 35% of cells | tile 5.3%, top 5.6%, whole macro 5.3% | `make vt-mix`, r12 |
+| Top's own logic | about 16,000 cells (32,000 in the limits) | 22,559 synthesised, 32,030 logic cells routed | r16 |
+| SLVT share | at most 35% of cells | tile 5.2%, top 6.1%, whole macro 5.3% | `make vt-mix`, r16 |
 | Outline | 1.2:1, die area at most 194,215 um2 (top) and 6,174 um2 (tile) | 482.76 x 402.30 um (194,214 um2) and 78.57 um square (6,173.2 um2), frozen in `c09a044`; r12 was built at 491.18 x 409.32 um | [r04](runs/r04_top_placement.rst), r16 |
-| Tile | square, 58% starting utilisation | 78.57 um square, 58.4% at the start, 62.9% routed | r16 (floorplan log, sign-off's areas) |
+| Tile | square, 58% starting utilisation | 78.57 um square, 58.9% at the start with scan flops, 63.4% routed | `make utilisation`, r16 |
 | Channels | at most 10 um | 7.83 um | r16 |
-| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included | flat, after the derate: insertion at most 536.8 ps at SS (met); skew 198.5 ps at SS, 165.8 at TT, 149.2 at FF (missed) | `make clock-insertion`, r12 |
-| Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098% (r16, fed at the top's via stacks); top: 2.004% and 2.026% on r09's layout with r15's grid, which r16 carries but has not measured | r16, [r15](runs/r15_top_ir_trials.rst) |
-| Idle power | at most 15% of full load | 13.41%: 12.12 mW idle against 90.39 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r12 |
+| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included | flat, after the derate: insertion at most 451.4 ps at SS (met); skew 154.1 ps at SS and 111.4 ps at TT (missed), 87.3 ps at FF (met); clock slew at TT within sign-off's 60 ps | `make clock-insertion`, sign-off `clocks`, r16 |
+| Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098%; top 2.01% on VDD and 2.03% on VSS with the bump model of [r15](runs/r15_top_ir_trials.rst) | sign-off `ir`, r16 |
+| Idle power | at most 15% of full load | 13.09%: 11.71 mW idle against 89.45 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r16 |
 | Routing | no overflow, no router marker, no open or short | tile and top clean | r12 |
 | DRC, LVS | clean | tile: pass; top: pass (410 of 2,050 windows, as the command samples them) | r12 |
-| Scan | full scan, chains shift | tile: one chain of 2,074 flops; top: 17 chains, 38,237 stages, every chain shifts | `make scan-shift`, r12 |
-| Reset | no control output unknown after reset | RTL and final netlists: pass | `make xprop`, r12 |
-| Abutment | link pins meet, link timed across the edge | pass at SS, TT and FF; setup +85.2 ps at SS | `make abutment`, r12 |
+| Scan | full scan, chains shift | tile: one chain of 2,074 flops; top: 17 chains, 38,237 stages, every chain shifts | `make scan-shift`, r16 |
+| Reset | no control output unknown after reset | RTL and final netlists: pass | `make xprop`, r16 |
+| Abutment | link pins meet, link timed across the edge | pass at SS, TT and FF with the hand-off views; setup +35.8 ps at SS, hold +211.2 ps at FF | `make abutment`, r16 |
 
 ASAP7 has no LVS deck: sign-off's LVS traces the GDS's metal to every pin.
 
