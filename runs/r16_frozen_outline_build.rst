@@ -134,15 +134,65 @@ not hold them. That code gives a byte-identical SS view on r12's tile, and
 the LEF comes from the same database. The hand-off views were then written
 by running each rule's command directly.
 
-When this record was written the top's sign-off and the project's checks
-had not finished, so r16 gives no sign-off verdict, flat timing, clock
-insertion, IR drop or DRC figure for the top yet.
+Sign-off and checks
+-------------------
+
+The top's whole sign-off (``--record``, 8 jobs) and the project's checks
+(two streams beside it, the scan and X-propagation checks given copies of
+the final netlists so that make did not reconsider the stages) ran on the
+ECO's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r12
+     - r16
+   * - slack (setup and hold, 3 modes, SS/TT/FF)
+     - -49.3 ps at SS on 14 outputs
+     - -32.1 ps at SS on 14 ``link_out_data`` outputs (0.157 ns in all), all else met, ``scan_enable`` included
+   * - clocks (tree, port skew, clock slew at TT)
+     - slew 74.2 ps on 10 flops
+     - pass (the pending row fails only because nothing fails under it)
+   * - electrical
+     - 9 pins over 320 ps at SS
+     - 11 pins at SS, 6 at TT and FF, worst 459.5 ps (``place9218/A``)
+   * - ir (limit 2.25%)
+     - not run
+     - 2.01% VDD, 2.03% VSS (pass; the pending row fails as for clocks)
+   * - ``make flat-timing``, flat setup at SS
+     - -18.4 ps, 6 endpoints
+     - -7.4 ps, 9 endpoints
+   * - views against flat timing (10 ps)
+     - 117.5 ps tile, 358.4 ps top
+     - tile 42.9 ps on two pins of tile 0,0 (all others within 7.7 ps), top 13.5 ps on ``scan_in[13]``
+   * - ``make clock-insertion``, skew SS/TT/FF
+     - 198.5, 165.8, 149.2 ps
+     - 154.1, 111.4, 87.3 ps; insertion at most 451.4 ps
+   * - ``make abutment``, setup at SS
+     - +85.2 ps
+     - +35.8 ps (pass at every corner)
+   * - ``make idle-power``
+     - 13.41%
+     - 13.09% (estimate)
+   * - vt-mix, utilisation, scan-shift, xprop
+     - pass
+     - pass
+
+Each tile spreads its own flops over about 77 ps at SS once the early and
+late derates are applied (its entry to flops from 358 to 436 ps), which
+leaves little of the 100 ps for the top. The top's earliest clock pin is the
+SRAM of ``u_operand_buffer.g_buffer[0].g_operand[0].g_half[1]`` at 297.3 ps.
+Without it the top's flops start near the tiles' earliest flops, so the
+SRAM tap that went early between placement and routing is the first thing
+to mend.
+
+The DRC, LVS, power, coverage and level checks had not finished when this part was written.
 
 Not checked
 -----------
 
-- The top's whole sign-off, the project's checks and the record of the
-  top's figures in ``runs/signoff.csv``.
 - Whether the regenerated tile LEF and SS Liberty equal the ones the top
   was built with (the older files were overwritten).
-
+- A clean checkout of this commit through ``make signoff``: r16 reused r12's
+  synthesis and ran its steps as described above.
