@@ -25,9 +25,9 @@ why no logic sits between the link pins and their registers. The link of a
 row needs no stall or acknowledge: each beat reaches the macro ``k`` places
 down the row ``k`` cycles after the first. ``make abutment`` times two
 abutted copies joined by their hand-off views at SS, TT and FF, and checks
-that every link pin meets its partner. On r12 the link met setup with
-85.2 ps to spare at SS, with the clock pins of both copies at the same
-arrival.
+that every link pin meets its partner. On r16 the link met setup with
+35.8 ps to spare at SS and hold with 211.2 ps at FF, with the clock pins of
+both copies at the same arrival.
 
 Clocks
 ------
@@ -49,22 +49,22 @@ the early derate):
      - Latest flop (ps)
      - ``reg_clk``, earliest to latest (ps)
    * - SS
-     - 338.3
-     - 536.8
-     - 54.0 to 65.1
+     - 297.3
+     - 451.4
+     - 50.5 to 60.9
    * - TT
-     - 259.0
-     - 424.8
-     - 40.1 to 48.3
+     - 236.4
+     - 347.8
+     - 37.6 to 45.1
    * - FF
-     - 216.6
-     - 365.7
-     - 33.1 to 39.9
+     - 204.3
+     - 291.6
+     - 31.1 to 37.4
 
-These are r12's figures, with the stock tree, whose skew (up to 198.5 ps)
-misses the 100 ps limit. The own tree of r16 balances the top's flops, the
-tile branches and every SRAM clock pin to one arrival, and its flat figures
-replace these once its sign-off has run.
+These are r16's figures, with the macro's own tree. Its skew misses the
+100 ps limit at SS (154.1 ps) and TT (111.4 ps). The earliest pin is one
+operand SRAM's clock pin, and each tile spreads its own flops over about
+77 ps at SS.
 
 The hand-off Liberty carries the insertion on its interface arcs, and the
 hand-off SDC files give each port delay as a number that includes the
@@ -116,7 +116,7 @@ and continuing through the top's flops. Every chain ends on the
    * - Chain
      - Ports
      - Clock
-     - Stages (r12)
+     - Stages (r16)
      - Output
    * - 0 to 15
      - ``scan_in[c]``, ``scan_out[c]``
@@ -141,8 +141,8 @@ Power
 The macro's supply straps are VDD and VSS pairs of 1.6 um on M8 and M9,
 every 9.6 um, and they run to the macro's edges so that abutted copies join.
 The LEF abstract gives them as pins for the chip's grid. The static IR-drop
-limit of 3% per rail is shared as 0.75% in the tile and 2.25% in the top. The tile reads 0.098% when fed at the top's via stacks
-(r16).
+limit of 3% per rail is shared as 0.75% in the tile and 2.25% in the top. The tile reads 0.098% when fed at the top's via stacks,
+and the top 2.01% on VDD and 2.03% on VSS with the bumps below (r16).
 
 The top's IR analysis assumes flip-chip bumps on a square grid of 57.6 um for
 each rail, the VSS grid offset by (28.8, 28.8) um from the VDD grid, so that
@@ -182,10 +182,12 @@ order into ``handoff/`` in the repository, where sign-off checks that they
 equal a rebuild. The tile's Liberty and the top's carry interface arcs
 measured through the timer at the slew and load index points, with the
 derates of the functional constraints inside the checks and an early and a
-late clock-to-output arc. On r12's databases they match flat timing within
-6.2 ps at the tile pins and within 16.1 ps at the top's ports at SS (9.1 ps
-at FF), the worst being ``scan_in[1]``, whose first buffer sits 149 um from
-the pin. No view is released from a signed-off top yet.
+late clock-to-output arc. On r16 they match flat timing within 7.7 ps on
+every interface path but three: tile 0,0's ``a_in_last`` and ``b_in_last``
+(up to 42.9 ps) and the top's ``scan_in[13]`` (13.5 ps at SS, 8.6 ps at
+FF). The abstract blocks M8 and M9 whole, so for now the chip's router can
+use no track between the macro's straps. The views under ``handoff/`` come
+from r16, whose top is not signed off.
 
 Estimates
 ---------

@@ -187,7 +187,30 @@ Without it the top's flops start near the tiles' earliest flops, so the
 SRAM tap that went early between placement and routing is the first thing
 to mend.
 
-The DRC, LVS, power, coverage and level checks had not finished when this part was written.
+The whole run ended at 03:44 UTC (4,970 s, DRC the longest):
+
+::
+
+   SIGNOFF FAIL caloundra_gemm (not signed off): 25 passed; failed: ir, clocks, record;
+   open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+ir, clocks and record failed only with "nothing fails under the pending
+row", so their rows are removed. DRC passed on the new grid (402 of 2,009
+windows), and LVS, power (138.29 mW), coverage, gatesim, equivalence,
+mutants, levels and goals (die area 194,214 um2 within 194,215) passed. The
+run wrote the top's figures to ``runs/signoff.csv``.
+
+Next
+----
+
+- Place the ``link_out_data`` registers at the east edge and keep hold
+  repair off the output port buffers, for the output setup and the slew.
+- Balance the SRAM taps again after routing, or on global-route
+  parasitics, and count the tiles' own 77 ps in the top's skew budget.
+- Move ``scan_in[13]``'s first buffer to its pin, and find why tile 0,0's
+  ``a_in_last`` and ``b_in_last`` differ from their views by 43 ps.
+- Leave the chip's router the tracks between the M8 and M9 straps in the
+  abstract.
 
 Not checked
 -----------

@@ -191,13 +191,13 @@ SRAMs for the top).
 
    * - t7
      - caloundra_gemm
-     - frozen outline, own tree, detailed route, ECO (no change), GDS
-     - -26.5
-     - -0.10
+     - frozen outline, own tree, ECO (no change), whole sign-off
+     - -32.1
+     - -0.16
      - +4.7 ps at FF
      - 0
-     - 0 router
-     - 4,525
+     - 0 router; 0 DRC markers in 402 windows
+     - 4,496
      - r16
 
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The

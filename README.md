@@ -31,19 +31,21 @@ is the first on the frozen outline. It carries the top's own clock tree with
 a tap at every SRAM clock pin, the top's grid and bump feed points of r15, the
 ECO stage, the tile views with measured interface arcs and the `scan_enable`
 sign-off mode. Its tile is signed off: SIGNOFF PASS, 27 checks passed. Its
-top is routed with no router violation and passed the ECO stage unchanged
-(setup -26.5 ps at SS on 7 `link_out_data` ports, hold +4.7 ps at FF, on the
-flow's extraction). Its sign-off had not finished when these figures were
-written, and nothing at the top is signed off. The last whole sign-off of the top is r12's
-([runs/r12_make_signoff.rst](runs/r12_make_signoff.rst), commit `63cb72a`,
-stock tree, outline before the freeze): SIGNOFF FAIL, with each miss in
-`signoff/pending`. Release 1.0 has not been made, because it needs one
+top's whole sign-off gives SIGNOFF FAIL with 25 checks passed. The misses
+are output setup at SS (-32.1 ps on 14 `link_out_data` ports) and slew (11
+pins over 320 ps at SS). The checks ir, clocks and record failed only
+because their pending rows had nothing left under them, and those rows are
+removed. Nothing at the top is signed off. Of the project's checks,
+flat-timing and clock-insertion fail and the other six pass. Each open miss
+is in `signoff/pending`. Release 1.0 has not been made, because it needs one
 `make signoff` from a clean checkout with both levels signed off.
 
-The figures below come from r16 where the row names it (tile: routed at
-`c8ae004`, views and whole sign-off at `83b4b0f`, the `scan_enable` timing
-run with the configuration of `cb33ce5`), and otherwise from r12 (files of
-commit `63cb72a`). Figures at
+The figures below come from r16 where the row names it, and otherwise from
+r12 (files of commit `63cb72a`). r16's tile was routed at `c8ae004`, its
+views and whole sign-off ran at `83b4b0f`, and its `scan_enable` timing run
+with the configuration of `cb33ce5`. r16's top was built from `83b4b0f`
+and signed off with the configuration of `365b727`, and its hand-off views
+were written with the code of `365b727`. Figures at
 the top rest on the SRAMs' typical-only views and are estimates.
 
 ## Targets and results
@@ -56,7 +58,7 @@ the top rest on the SRAMs' typical-only views and are estimates.
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | r12 |
 | Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 19 of 20 (r16); top 28 of 30, 18 of 20 (r12); the seven survivors cannot be seen at the ports ([doc/verification.rst](doc/verification.rst)) | r12, r16 |
 | Tile sign-off | SIGNOFF PASS | PASS, 27 checks passed, on the frozen outline; the `scan_enable` mode's six timing checks pass as well | [r16](runs/r16_frozen_outline_build.rst) |
-| Top sign-off | SIGNOFF PASS | FAIL: 22 checks passed; equiv, rtl and drc failed only on pending rows that nothing failed under (removed since), record on r09's recorded figures; ir, slack, clocks and electrical open | [r12](runs/r12_make_signoff.rst) |
+| Top sign-off | SIGNOFF PASS | FAIL: 25 checks passed; open: slack and electrical; ir, clocks and record failed only on pending rows that nothing failed under (removed since) | [r16](runs/r16_frozen_outline_build.rst) |
 | Setup and hold, tile | no violation | setup +15.8 ps at SS, hold +12.6 ps at FF | r16 |
 | Setup and hold, top | no violation at any corner | with the tile's views: setup -32.1 ps at SS on 14 `link_out_data` ports (0.157 ns in all), every other setup and hold item met in the `func`, `shift` and `scan_enable` modes at SS, TT and FF | r16 |
 | Setup and hold, flat | no violation at any corner | setup -7.4 ps at SS (9 `link_out_data` ports), +94.1 ps at TT, +159.4 ps at FF; hold +4.7 ps at FF | `make flat-timing`, r16 |
@@ -70,8 +72,8 @@ the top rest on the SRAMs' typical-only views and are estimates.
 | Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included | flat, after the derate: insertion at most 451.4 ps at SS (met); skew 154.1 ps at SS and 111.4 ps at TT (missed), 87.3 ps at FF (met); clock slew at TT within sign-off's 60 ps | `make clock-insertion`, sign-off `clocks`, r16 |
 | Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098%; top 2.01% on VDD and 2.03% on VSS with the bump model of [r15](runs/r15_top_ir_trials.rst) | sign-off `ir`, r16 |
 | Idle power | at most 15% of full load | 13.09%: 11.71 mW idle against 89.45 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r16 |
-| Routing | no overflow, no router marker, no open or short | tile and top clean | r12 |
-| DRC, LVS | clean | tile: pass; top: pass (410 of 2,050 windows, as the command samples them) | r12 |
+| Routing | no overflow, no router marker, no open or short | tile and top clean | r16 |
+| DRC, LVS | clean | tile: pass; top: pass on the new grid (402 of 2,009 windows, as the command samples them) | r16 |
 | Scan | full scan, chains shift | tile: one chain of 2,074 flops; top: 17 chains, 38,237 stages, every chain shifts | `make scan-shift`, r16 |
 | Reset | no control output unknown after reset | RTL and final netlists: pass | `make xprop`, r16 |
 | Abutment | link pins meet, link timed across the edge | pass at SS, TT and FF with the hand-off views; setup +35.8 ps at SS, hold +211.2 ps at FF | `make abutment`, r16 |
@@ -132,9 +134,11 @@ changes. `make pictures` redraws the placement pictures and the routed top's pic
 Closed: scan chains stitched at both levels with each clk chain starting at
 its tile, the clock trees, routing, fill and GDS of both levels, `make
 signoff` from a clean checkout to GDS (r12), hand-off views with constraints
-by mode and corner and a pin order, the ECO stage in every build, the
-`scan_enable` sign-off mode, the tile's sign-off on the frozen outline (r16),
-the tile's Liberty views within 10 ps of flat timing (on r12's databases),
+by mode and corner and a pin order, committed under `handoff/`, the ECO
+stage in every build, the `scan_enable` sign-off mode, the tile's sign-off
+on the frozen outline (r16), the top's IR drop (2.01% and 2.03%), clock
+slew and port skew, DRC and LVS on the new grid (r16), the two-macro check
+(r16),
 the project's checks with their self-tests, coverage in CI, both reviews'
 cases (S1 to S4 in [doc/design_review.rst](doc/design_review.rst)), the
 notes for the chip team ([doc/integration.rst](doc/integration.rst)), and
@@ -142,25 +146,24 @@ the RTL freeze with its outline.
 
 Open, each in `signoff/pending` with its figure where sign-off judges it:
 
-- the top of r16: the whole sign-off run, the project's checks and the
-  record of its figures in `runs/signoff.csv`, which still holds r09's
-  figures for the top;
-- top setup and slew at the `link_out_data` ports: r16 reads -26.5 ps at SS
-  on 7 ports after routing (r12: -49.3 ps at sign-off). The own tree clocks
-  the port registers near the mean, but they sit far from the east edge and
-  their port buffers became delay cells in hold repair;
-- one operand SRAM's clock pin at 297 ps at SS after routing against 436 ps
-  for the latest flop in r16, although its tap was balanced on placement;
-- the flat skew (r12: 149 to 199 ps against 100) and the clock slew at TT
-  (r12: 74.2 ps against 60 on 10 flops of the A feed), to be read on r16's
-  own tree;
-- the top's IR drop on r16's grid (r15: 2.004% and 2.026% on r09's layout,
-  within the new share of 2.25%) and the DRC of that grid;
-- the top's Liberty views at `scan_in[1]`: 16.1 ps at SS against 10 ps on
-  r12's databases, because its first buffer sits 149 um from the pin;
+- top output setup at SS: -32.1 ps on 14 `link_out_data` ports (r16). The
+  own tree clocks their registers near the mean, but the registers sit far
+  from the east edge and hold repair made their port buffers delay cells;
+- slew: 11 pins over 320 ps at SS, worst 459.5 ps, on the same long wires
+  and port buffers (r16);
+- flat skew: 154.1 ps at SS and 111.4 ps at TT against 100 ps (r16). Each
+  tile spreads its flops over about 77 ps after the derates, and one
+  operand SRAM's clock pin went early (297 ps at SS) between placement and
+  routing;
+- flat setup at SS: -7.4 ps on 9 `link_out_data` ports (r16);
+- views against flat timing: three pins beyond 10 ps, tile 0,0's
+  `a_in_last` and `b_in_last` (42.9 ps) and the top's `scan_in[13]` (13.5
+  ps at SS) (r16);
+- the top's abstract blocks M8 and M9 whole, so the chip's router can use
+  no track between the macro's straps;
 - release 1.0, which waits for a clean `make signoff` with both levels
   signed off;
 - kept as they are, with no design change: the B stream's valid and last,
   which travel through every tile unread (mutant survivors with no test that
   can reach them), and the top's registers without clock gates of their own,
-  whose idle power is within the limit (13.41%, r12, an estimate).
+  whose idle power is within the limit (13.09%, r16, an estimate).
