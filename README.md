@@ -55,7 +55,7 @@ the top rest on the SRAMs' typical-only views and are estimates.
 | Throughput | at least 63.0 MACs per cycle per PE column | 63.02 (252.06 MACs per cycle, 4 columns) | bench `workload`, r16 |
 | Block latency | at most 350 cycles | 344 | bench `workload`, r16 |
 | Bench | BENCH PASS in every run | tile 11 of 11, top 15 of 15 | r16 |
-| Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | r12; both pass in r16 |
+| Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | r16 |
 | Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the same seven survivors, none of which can be seen at the ports ([doc/verification.rst](doc/verification.rst)) | r16 |
 | Tile sign-off | SIGNOFF PASS | PASS, 27 checks passed, on the frozen outline; the `scan_enable` mode's six timing checks pass as well | [r16](runs/r16_frozen_outline_build.rst) |
 | Top sign-off | SIGNOFF PASS | FAIL: 25 checks passed; open: slack and electrical; ir, clocks and record failed only on pending rows that nothing failed under (removed since) | [r16](runs/r16_frozen_outline_build.rst) |
