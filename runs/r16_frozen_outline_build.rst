@@ -25,6 +25,10 @@ How it ran
   next start reran the tile's clock tree, whose stamp had changed, and the
   one after was stopped at the top's placement to take in the measured tile
   views (``83b4b0f``).
+- Once the top's GDS was written (02:16 UTC) the make was stopped, and the
+  top's whole sign-off, the hand-off views and the project's checks were
+  started by hand side by side, to fit the session. They are the steps of
+  ``make signoff`` in another order.
 - The tile's clock tree stage was not rerun for ``2b38d66``, which changed
   only a comment in ``flow/cts.tcl`` and the own tree in
   ``flow/top_clock_tree.tcl``, then part of every level's stamp (``e9a4700``
