@@ -16,11 +16,18 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 
 # PORT BUFFERS
-buffer_ports -inputs -outputs
+# buffer_ports takes the smallest buffer that repair may use, which is the hold delay cell HB3xp67 since
+# those are freed in common.tcl. A level that names PORT_BUFFER gets that buffer at its ports instead.
+if {$::env(PORT_BUFFER) ne ""} {
+  buffer_ports -inputs -outputs -buffer_cell ${::env(PORT_BUFFER)}_ASAP7_75t_$first_tag
+} else {
+  buffer_ports -inputs -outputs
+}
 
 # DESIGN REPAIR
+# A level that names MAX_WIRE_LENGTH_UM gets its long wires split at that length.
 estimate_parasitics -placement
-repair_design
+repair_design {*}[expr {$::env(MAX_WIRE_LENGTH_UM) ne "" ? [list -max_wire_length $::env(MAX_WIRE_LENGTH_UM)] : {}}]
 foreach tie [list TIEHIx1_ASAP7_75t_$first_tag/H TIELOx1_ASAP7_75t_$first_tag/L] {
   repair_tie_fanout -separation 2 $tie
 }

@@ -21,7 +21,7 @@ gemm_tile_CLOCK_TREE ?= stock
 caloundra_gemm_CLOCK_TREE ?= own
 
 $(BUILD)/%/stamps/cts: $(BUILD)/%/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_root.tcl $(if $(filter own,$($*_CLOCK_TREE)),flow/top_clock_tree.tcl) flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
+	$(call stamp,$< flow/cts.tcl flow/clock_root.tcl $(if $(filter own,$($*_CLOCK_TREE)),flow/top_clock_tree.tcl flow/top_clock_balance.tcl) flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
 	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $($*_CLOCK_VT) $($*_CLOCK_TREE))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
@@ -35,14 +35,21 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
 gemm_tile_GLOBAL_ROUTE_ARGS ?=
 caloundra_gemm_GLOBAL_ROUTE_ARGS ?= -resistance_aware
 
+# The top's clock groups are balanced again after global routing (r16: an SRAM tap balanced to 425 ps on
+# placement estimates arrived at 339 ps at SS after routing, on upper layers).
+gemm_tile_CLOCK_REBALANCE ?=
+caloundra_gemm_CLOCK_REBALANCE ?= flow/top_clock_rebalance.tcl
+
 $(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
-	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(VT_LIST) $($*_GLOBAL_ROUTE_ARGS))
+	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF) $(if $($*_CLOCK_REBALANCE),$($*_CLOCK_REBALANCE) flow/top_clock_balance.tcl),$(if $($*_CLOCK_REBALANCE),$($*_CLOCK_VT)) \
+	  $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(VT_LIST) $($*_GLOBAL_ROUTE_ARGS) wire=$($*_MAX_WIRE_LENGTH_UM))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 	DESIGN=$* INPUT=$(@D)/4_cts.odb ROUTE_OUTPUT=$@ OUTPUT=$@ DEF_OUTPUT=$(@D)/5_route.def \
 	SPEF_OUTPUT=$(@D)/5_route.spef NETLIST_OUTPUT=$(@D)/5_route.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
 	TOP_LAYER=$($*_TOP_LAYER) GLOBAL_ROUTE_ARGS="$($*_GLOBAL_ROUTE_ARGS)" $(macro_env) \
+	MAX_WIRE_LENGTH_UM=$($*_MAX_WIRE_LENGTH_UM) CLOCK_REBALANCE=$($*_CLOCK_REBALANCE) CLOCK_VT=$($*_CLOCK_VT) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/route.tcl 2>&1 | tee $(@D)/logs/5_route.log
 
 $(BUILD)/%/5_route.def $(BUILD)/%/5_route.spef $(BUILD)/%/5_route.v: $(BUILD)/%/5_route.odb ;

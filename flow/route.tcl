@@ -18,8 +18,17 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR
 # The routing is redone whole after repair: incremental global routing ran a top's edge usage below
 # zero during repair (GRT-0228).
 estimate_parasitics -global_routing
+
+# CLOCK BALANCE ON ROUTED ESTIMATES
+# A level that names CLOCK_REBALANCE brings its clock groups back to one arrival here, on the global
+# routes' layers, since the placement estimate after the tree counts every clock wire at M5's resistance.
+if {$::env(CLOCK_REBALANCE) ne ""} {
+  source $::env(CLOCK_REBALANCE)
+  estimate_parasitics -global_routing
+}
+
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design {*}[expr {$::env(MAX_WIRE_LENGTH_UM) ne "" ? [list -max_wire_length $::env(MAX_WIRE_LENGTH_UM)] : {}}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
 detailed_placement
