@@ -86,9 +86,14 @@ proc delay_in_front {group count} {
   set net [$pin getNet]
   set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
   lassign [$inst getLocation] x y
-  set index [llength [lsearch -all -glob [lmap i [$tree_block getInsts] {$i getName}] clock_delay_${group}_*]]
+  set index 0
   for {set step 0} {$step < $count} {incr step} {
-    set name clock_delay_${group}_[expr {$index + $step}]
+    # A name is taken only where neither the cell nor its net exists, since repair may leave one of them.
+    while {[$tree_block findInst clock_delay_${group}_$index] ne "NULL"
+           || [$tree_block findNet clock_delay_${group}_${index}_net] ne "NULL"} {
+      incr index
+    }
+    set name clock_delay_${group}_$index
     set cell [odb::dbInst_create $tree_block $master $name]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
@@ -122,29 +127,25 @@ proc balance_clock_tree {internal unit target} {
 
 proc remove_delay_in_front {group count} {
   global tree_block
-  set cells [lsort -dictionary [lmap i [$tree_block getInsts] {
-    if {[string match clock_delay_${group}_* [$i getName]]} {$i getName} else {continue}
-  }]]
-  set count [expr {min($count, [llength $cells])}]
-  if {$count == 0} {
-    return 0
-  }
-  # The chain runs from the first cell made to the last, and the last drives the tap.
-  set keep [expr {[llength $cells] - $count}]
-  set first_removed [$tree_block findInst [lindex $cells $keep]]
-  set feed [[$first_removed findITerm A] getNet]
+  # The chain is walked back from the tap: each delay cell that drives it is taken out in turn.
   set tap_pin [[$tree_block findInst clock_$group] findITerm A]
-  $tap_pin disconnect
-  foreach name [lrange $cells $keep end] {
-    set cell [$tree_block findInst $name]
-    set out [[$cell findITerm Y] getNet]
-    odb::dbInst_destroy $cell
-    if {[llength [$out getITerms]] == 0} {
-      odb::dbNet_destroy $out
+  set removed 0
+  while {$removed < $count} {
+    set net [$tap_pin getNet]
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match clock_delay_${group}_* [$driver getName]]} {
+      break
     }
+    set feed [[$driver findITerm A] getNet]
+    $tap_pin disconnect
+    odb::dbInst_destroy $driver
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    $tap_pin connect $feed
+    incr removed
   }
-  $tap_pin connect $feed
-  return $count
+  return $removed
 }
 
 # A second balance on a later estimate: groups that arrive early get delay cells, and groups that arrive
