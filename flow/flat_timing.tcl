@@ -236,7 +236,29 @@ if {$analysis in {compare both}} {
       if {$name eq "clk" || $name in $supplies || $direction ni {input output}} {
         continue
       }
-      if {$view eq "flat"} {
+      if {$view eq "flat" && $direction eq "input"} {
+        # An input's loads are those on the tile's own net behind this pin. Where the top joins two tile
+        # inputs on one net (tile 0,0's a_in_last and b_in_last), the flat net reaches the loads of both,
+        # and the worse of the two pins was read at each (r16: 42.9 ps against the views).
+        # The instance's name holds brackets of its own; a bus bit's index is matched as it stands.
+        set escaped [string map {[ \\[ ] \\]} $tile_name]
+        set inner [get_nets -quiet "$escaped/$name"]
+        if {[llength $inner] != 1} {
+          set inner [get_nets -quiet "$escaped/[string map {[ \\[ ] \\]} $name]"]
+        }
+        if {[llength $inner] != 1} {
+          fail "no single net inside $tile_name behind its pin $name"
+        }
+        set far {}
+        foreach other [get_pins -quiet -of_objects $inner] {
+          if {[$other is_leaf] && [$other is_load]
+              && [string first "$tile_name/" [get_full_name $other]] == 0} {
+            lappend far $other
+          }
+        }
+        set setup [worst_of [lmap other $far {slack_value $other slack_max}]]
+        set hold [worst_of [lmap other $far {slack_value $other slack_min}]]
+      } elseif {$view eq "flat"} {
         set far {}
         set connected [$pin connected_pin_iterator]
         while {[$connected has_next]} {
@@ -244,8 +266,7 @@ if {$analysis in {compare both}} {
           if {![$other is_leaf] || ![$other is_load]} {
             continue
           }
-          set inside [expr {[string first "$tile_name/" [get_full_name $other]] == 0}]
-          if {($direction eq "input") == $inside} {
+          if {[string first "$tile_name/" [get_full_name $other]] != 0} {
             lappend far $other
           }
         }

@@ -74,10 +74,27 @@ handoff_files = $(addprefix $(HANDOFF)/caloundra_gemm,.gds .lef _ss.lib _tt.lib 
   $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(HANDOFF)/caloundra_gemm_$(mode)_$(corner).sdc)) \
   $(addprefix $(HANDOFF)/gemm_tile,.gds .lef _ss.lib _tt.lib _ff.lib)
 
-$(HANDOFF)/caloundra_gemm.lef: $(TOP)/final.odb flow/abstract.tcl
+# The top's abstract leaves M8 and M9 to the chip's router between its straps: those layers carry only
+# the supply straps, which stand in the abstract as the supply pins' shapes (flow/lef_open_layers.py
+# checks that in the routed DEF).
+OPEN_LAYERS := M8 M9
+
+$(HANDOFF)/caloundra_gemm.lef: $(TOP)/final.odb $(TOP)/final.def flow/abstract.tcl flow/lef_open_layers.py
 	mkdir -p $(@D)
-	INPUT=$< VIEW=$@ \
+	INPUT=$< VIEW=$@.bloated \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash -log $(TOP)/logs/handoff_lef.log flow/abstract.tcl
+	$(PYTHON) flow/lef_open_layers.py --def $(TOP)/final.def --lef $@.bloated --layers $(OPEN_LAYERS) --out $@
+	rm -f $@.bloated
+
+# The opener must refuse a layer that signal nets use: M7 carries the top's upper routing.
+.PHONY: handoff-lef-selftest
+handoff-lef-selftest: $(HANDOFF)/caloundra_gemm.lef
+	mkdir -p $(BUILD)/selftest
+	if $(PYTHON) flow/lef_open_layers.py --def $(TOP)/final.def --lef $(HANDOFF)/caloundra_gemm.lef --layers M7 \
+	  --out $(BUILD)/selftest/open_m7.lef > $(BUILD)/selftest/open_m7.log; then \
+	  echo "selftest: the LEF opener opened M7, which carries signal wires"; exit 1; fi
+	grep -q '^lef_open_layers: FAIL signal net .* on M7$$' $(BUILD)/selftest/open_m7.log
+	echo "selftest: the LEF opener refused M7: $$(cat $(BUILD)/selftest/open_m7.log)"
 
 # The Liberty views get check and clock-to-output arcs measured on both clocks with the derates, port
 # bounds and mode of the functional SDC (flow/interface_arcs.tcl), as the tile's do.
