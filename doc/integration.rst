@@ -167,7 +167,7 @@ Views
    * - ``caloundra_gemm.gds``, ``gemm_tile.gds``
      - Layout of the top, streamed with the tiles, and of the tile
    * - ``caloundra_gemm.lef``, ``gemm_tile.lef``
-     - Abstracts with pins at their drawn layers and offsets
+     - Abstracts with pins at their drawn layers and offsets; the top's leaves M8 and M9 open between its straps
    * - ``caloundra_gemm_{ss,tt,ff}.lib``, ``gemm_tile_{ss,tt,ff}.lib``
      - Timing models, one session for each corner
    * - ``caloundra_gemm_{func,shift}_{ss,tt,ff}.sdc``
@@ -185,8 +185,13 @@ derates of the functional constraints inside the checks and an early and a
 late clock-to-output arc. On r16 they match flat timing within 7.7 ps on
 every interface path but three: tile 0,0's ``a_in_last`` and ``b_in_last``
 (up to 42.9 ps) and the top's ``scan_in[13]`` (13.5 ps at SS, 8.6 ps at
-FF). The abstract blocks M8 and M9 whole, so for now the chip's router can
-use no track between the macro's straps. The views under ``handoff/`` come
+FF). The top's abstract leaves M8 and M9 open between its straps: OpenROAD's
+``write_abstract_lef`` blocks every layer that holds a shape over the whole
+macro, and ``flow/lef_open_layers.py`` takes the blockages of M8 and M9 out
+after checking in the routed DEF that no signal net has a wire or a via on
+either, so that the straps stand there only as the VDD and VSS pins' shapes.
+The chip's router may use the tracks between them. M1 to M7 stay blocked
+whole. The tile's abstract blocks M1 to M5 and leaves M6 and above to the top. The views under ``handoff/`` come
 from r16, whose top is not signed off.
 
 Estimates
