@@ -22,8 +22,12 @@ estimate_parasitics -global_routing
 # CLOCK BALANCE ON ROUTED ESTIMATES
 # A level that names CLOCK_REBALANCE brings its clock groups back to one arrival here, on the global
 # routes' layers, since the placement estimate after the tree counts every clock wire at M5's resistance.
+# The balance moves cells and adds delay cells, so the global routes are made again before repair reads
+# them (repair on the old routes stops with EST-0104).
 if {$::env(CLOCK_REBALANCE) ne ""} {
   source $::env(CLOCK_REBALANCE)
+  global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_balance.rpt \
+    -verbose {*}$::env(GLOBAL_ROUTE_ARGS)
   estimate_parasitics -global_routing
 }
 
