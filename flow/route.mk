@@ -43,13 +43,13 @@ caloundra_gemm_CLOCK_REBALANCE ?= flow/top_clock_rebalance.tcl
 $(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
 	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF) $(if $($*_CLOCK_REBALANCE),$($*_CLOCK_REBALANCE) flow/top_clock_balance.tcl),$(if $($*_CLOCK_REBALANCE),$($*_CLOCK_VT)) \
-	  $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(VT_LIST) $($*_GLOBAL_ROUTE_ARGS) wire=$($*_MAX_WIRE_LENGTH_UM))
+	  $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(VT_LIST) $($*_GLOBAL_ROUTE_ARGS))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 	DESIGN=$* INPUT=$(@D)/4_cts.odb ROUTE_OUTPUT=$@ OUTPUT=$@ DEF_OUTPUT=$(@D)/5_route.def \
 	SPEF_OUTPUT=$(@D)/5_route.spef NETLIST_OUTPUT=$(@D)/5_route.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
 	TOP_LAYER=$($*_TOP_LAYER) GLOBAL_ROUTE_ARGS="$($*_GLOBAL_ROUTE_ARGS)" $(macro_env) \
-	MAX_WIRE_LENGTH_UM=$($*_MAX_WIRE_LENGTH_UM) CLOCK_REBALANCE=$($*_CLOCK_REBALANCE) CLOCK_VT=$($*_CLOCK_VT) \
+	CLOCK_REBALANCE=$($*_CLOCK_REBALANCE) CLOCK_VT=$($*_CLOCK_VT) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/route.tcl 2>&1 | tee $(@D)/logs/5_route.log
 
 $(BUILD)/%/5_route.def $(BUILD)/%/5_route.spef $(BUILD)/%/5_route.v: $(BUILD)/%/5_route.odb ;

@@ -31,8 +31,10 @@ if {$::env(CLOCK_REBALANCE) ne ""} {
   estimate_parasitics -global_routing
 }
 
+# Long wires are split at placement only: repair_design with a wire length limit on the global routes'
+# estimate stops with EST-0104 (r17), since it cannot update those estimates for the wires it splits.
 unset_case_analysis [get_ports scan_en]
-repair_design {*}[expr {$::env(MAX_WIRE_LENGTH_UM) ne "" ? [list -max_wire_length $::env(MAX_WIRE_LENGTH_UM)] : {}}]
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
 detailed_placement
@@ -40,6 +42,25 @@ optimize_mirroring
 check_placement -verbose
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt -verbose \
   {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# TIMING ON THE GLOBAL ROUTES
+# The figures that judge a change before detailed routing, in the functional mode.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+source flow/timing_summary.tcl
+set report $::env(REPORT_DIR)/5_1_global_route_timing.rpt
+set channel [open $report w]
+puts $channel "$::env(DESIGN) after global routing and repair, functional mode, global routes' estimate"
+foreach {scene side} {ss max tt max ff max ss min tt min ff min} {
+  puts $channel [corner_slack $scene $side]
+}
+close $channel
+foreach scene {ss tt ff} {
+  report_clock_skew -setup -scenes $scene -include_internal_latency -digits 1 >> $report
+}
+report_check_types -max_slew -max_capacitance -violators -max_count 20 >> $report
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+unset_case_analysis [get_ports scan_en]
 
 # ANTENNAS
 # The ASAP7 technology LEF defines no antenna rules, so check_antennas has nothing to judge and no
