@@ -32,3 +32,93 @@ NUM_THREADS=8``. The tile's stamps for placement, routing and the scan swap
 were rewritten by hand, because the changed scripts leave the tile's flow as
 it was (the new settings are empty for the tile); a clean checkout rebuilds
 the same tile.
+
+Starts that were stopped or failed
+----------------------------------
+
+Each was started with ``make top-gds NUM_THREADS=8`` in the release clone;
+the stage databases before the one that changed were kept each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Commit
+     - Reached
+     - Why it ended
+   * - 1
+     - ``493c06f``
+     - the route stage
+     - stopped to add the link_out registers' region (``f07a796``)
+   * - 2
+     - ``f07a796``
+     - the tree stage
+     - stopped: the scan swap recreates every flop and had dropped the
+       registers from the region (``784179c`` keeps them)
+   * - 3
+     - ``784179c``
+     - the route stage's first repair
+     - ``repair_design -max_wire_length`` on the global routes' estimate
+       stopped with EST-0104 (inconsistent parasitics state)
+   * - 4
+     - ``1b4801b`` (``ae90ee9`` for the floorplan)
+     - the same repair, after a fresh global route
+     - EST-0104 again, so the wire limit was the cause, not stale routes
+   * - 5
+     - ``df9f606``
+     - see below
+     - the build of record
+
+Starts 1 and 3 gave the same placement and tree, to the digit: the region
+of ``f07a796`` and ``784179c`` took its 276 registers without a group, and
+both placers ignore such a region, so r17's registers sit in the west strip
+as in r16 (x from 22.9 to 137.1 um). That is r17's placement:
+
+::
+
+   caloundra_gemm after placement, slow corner, estimated parasitics
+   cells 28279, LVT 11920, RVT 15208, SLVT 1151 (4.1%)
+   cell area 115535 um2, utilisation 60.1%
+   WNS 5.1 ps, TNS 0.0 ps
+         5.1  link_out_data[75]$_DFF_P_/QN  link_out_data[75]
+
+The port buffers are now 291 BUFx4f input and 434 BUFx4f output buffers,
+and the wire limit split 1,920 wires with 2,317 buffers at placement
+(repair warns that below 173 um a limit adds delay: RSZ-0065). The worst
+output path at placement runs through six buffers of 61 to 91 ps each from
+the west strip to the east edge. After the tree (5,102 hold buffers, r16
+4,901):
+
+::
+
+   setup ss  WNS    -4.5 ps  TNS     -11.0 ps  failing endpoints 3
+   hold  ff  WNS    14.5 ps  TNS       0.0 ps  failing endpoints 0
+
+(r16 after the tree: setup -48.8 ps at SS on 2 endpoints, hold +14.7 ps at
+FF.)
+
+Trial: a fence for the link registers
+-------------------------------------
+
+Placement only, in a clone of its own on 4 threads beside r17, with r16's
+tile views. The registers were put in a group in an exclusive region of the
+north band (``47cb4fa``), 30 x 10 um at the middle of the die, and in a
+second start 60 um wide over the band's whole height (a local change to
+``flow/top_floorplan.py``: ``link_half_width`` 30 um, the box from the
+array's top to the core's). Both starts stopped in global placement:
+
+::
+
+   [INFO GPL-0033] ---- Initialize Nesterov Region: link_out_registers
+   [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+   Automatically adjusting to uniform density -0.0000.
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The region holds 36 rows and 39 tap cells, and the registers fill about a
+third of the smaller box, so the placer's free-area figure for the region,
+not the box, is wrong. A fence through the global placer is therefore not a
+way to move these registers here; placing them by script before global
+placement, on legal sites in the north band, is the next attempt. The fence
+code is taken out of ``flow/top_floorplan.py`` again, so that a build from
+the head places as r17 did; the scan swap keeps a flop's group, for the
+next attempt.
