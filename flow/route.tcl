@@ -23,16 +23,18 @@ estimate_parasitics -global_routing
 # A level that names CLOCK_REBALANCE brings its clock groups back to one arrival here, on the global
 # routes' layers, since the placement estimate after the tree counts every clock wire at M5's resistance.
 # The balance moves cells and adds delay cells, so the global routes are made again before repair reads
-# them (repair on the old routes stops with EST-0104).
+# them.
 if {$::env(CLOCK_REBALANCE) ne ""} {
   source $::env(CLOCK_REBALANCE)
   global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_balance.rpt \
     -verbose {*}$::env(GLOBAL_ROUTE_ARGS)
+  # The balance's edits mark nets for new parasitics, and only an estimate for every net clears those
+  # marks: with them left, repair stopped with EST-0104 even on fresh routes (r17's fourth and fifth starts).
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
 
-# Long wires are split at placement only: repair_design with a wire length limit on the global routes'
-# estimate stops with EST-0104 (r17), since it cannot update those estimates for the wires it splits.
+# Long wires are split at placement only.
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
