@@ -46,12 +46,12 @@ for inst in list(block.getInsts()):
     if None in nets.values():
         sys.exit(f"scan_swap: {name} has an unconnected pin")
 
-    # A flop held in a placement region (the top's link_out registers) stays in it.
-    region = inst.getRegion()
+    # A flop held in a placement group (the top's link_out registers) stays in it.
+    group = inst.getGroup()
     odb.dbInst.destroy(inst)
     flop = odb.dbInst.create(block, twin, name)
-    if region is not None:
-        region.addInst(flop)
+    if group is not None:
+        group.addInst(flop)
     for pin, net in nets.items():
         flop.findITerm(pin).connect(net)
     flop.findITerm("SE").connect(scan_enable)
@@ -64,9 +64,9 @@ if plain:
     sys.exit(f"scan_swap: {len(plain)} flops have no scan input, first: {plain[:5]}")
 if swapped == 0:
     sys.exit("scan_swap: no flop was swapped")
-for region in block.getRegions():
-    if not region.getRegionInsts():
-        sys.exit(f"scan_swap: region {region.getName()} lost its cells")
+for group in block.getGroups():
+    if not group.getInsts():
+        sys.exit(f"scan_swap: group {group.getName()} lost its cells")
 
 if design.evalTclString("catch global_connect ::flow_message") != "0":
     sys.exit(f"scan_swap: global_connect failed: {design.evalTclString('set ::flow_message')}")

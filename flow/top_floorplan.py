@@ -304,25 +304,6 @@ for names, low, high in south:
         make_pin(name, m5, x - half_width, 0, x + half_width, pin_depth)
 make_pin(clock[0], m5, clock_x - half_width, 0, clock_x + half_width, pin_depth)
 
-# LINK REGISTERS
-# The link's one register stage has equal budgets in front and behind (500 ps of input and of output
-# delay), and its ports sit at the same offsets on the west and east edges. Left to the placer, the
-# registers join the capture registers in the west strip, and the output path crosses the whole array
-# (r16: -32.1 ps at SS, r17's placement +5.1 ps with ideal clocks through six buffers). They are held in
-# a region of the north band half-way between the two edges, so that each side crosses half the die.
-link_registers = [inst for inst in block.getInsts()
-                  if inst.getName().startswith("link_out_") and "DFF" in inst.getMaster().getName()]
-if not link_registers:
-    fail("no link_out registers to place")
-link_half_width = to_dbu(24.0)
-link_region = odb.dbRegion_create(block, "link_out_registers")
-odb.dbBox_create(link_region, die_width // 2 - link_half_width, array_top + to_dbu(1.0),
-                 die_width // 2 + link_half_width, core.yMax())
-for inst in link_registers:
-    link_region.addInst(inst)
-print(f"top_floorplan: {len(link_registers)} link_out registers held in the north band between "
-      f"{microns(die_width // 2 - link_half_width):.1f} and {microns(die_width // 2 + link_half_width):.1f} um")
-
 # REPORT
 west_strip = array_x - core.xMin()
 north_band = core.yMax() - array_top
