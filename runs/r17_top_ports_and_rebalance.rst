@@ -27,8 +27,8 @@ three changes to the top's flow, each aimed at a cause that r16 left open:
   delay cells out (``flow/top_clock_rebalance.tcl``, procedures shared with
   the tree stage in ``flow/top_clock_balance.tcl``).
 
-The build ran in the release clone at ``784179c`` with ``make top-gds
-NUM_THREADS=8``. The tile's stamps for placement, routing and the scan swap
+The build of record ran in the release clone at ``813feac`` with ``make
+top-gds NUM_THREADS=8``, from the databases that earlier starts had saved. The tile's stamps for placement, routing and the scan swap
 were rewritten by hand, because the changed scripts leave the tile's flow as
 it was (the new settings are empty for the tile); a clean checkout rebuilds
 the same tile.
@@ -66,6 +66,11 @@ the stage databases before the one that changed were kept each time.
      - EST-0104 again, so the wire limit was the cause, not stale routes
    * - 5
      - ``df9f606``
+     - the same repair, with no wire limit there
+     - EST-0104 again: the balance's edits leave nets marked for new
+       parasitics, and the global routes' estimate does not clear the marks
+   * - 6
+     - ``813feac``
      - see below
      - the build of record
 
@@ -122,3 +127,24 @@ placement, on legal sites in the north band, is the next attempt. The fence
 code is taken out of ``flow/top_floorplan.py`` again, so that a build from
 the head places as r17 did; the scan swap keeps a flop's group, for the
 next attempt.
+
+EST-0104 on the tile
+--------------------
+
+The cause of the fourth and fifth starts' stop was checked on the tile's
+tree database (``gemm_tile/4_cts.odb``), on 2 threads, by a script that
+routes globally, estimates on the routes, puts one BUFx2 in front of a leaf
+clock buffer as the balance does, legalises, routes again and estimates on
+the new routes before ``repair_design``. Without a placement estimate in
+between, repair stops; with one, it runs:
+
+::
+
+   [ERROR EST-0104] inconsistent parasitics state
+   RESULT plain: repair_design failed: EST-0104
+   RESULT placement: repair_design ran
+
+OpenROAD's incremental parasitics guard stops when any net is still marked
+invalid, and the global routes' estimate leaves those marks in place. The
+route stage now estimates every net on placement first after the balance
+(``813feac``). The script is not kept; it ran in a scratch folder.
