@@ -26,27 +26,41 @@ assertions of `55fa7c5` (reasons in [r09](runs/r09_top_route_signoff.rst)),
 and the tiles' `scan_in` on the top's `scan_in[c]` ports (`be66042`, for
 r09's equivalence miss at the tiles' pins).
 
-The latest build, r16 ([runs/r16_frozen_outline_build.rst](runs/r16_frozen_outline_build.rst)),
-is the first on the frozen outline. It carries the top's own clock tree with
-a tap at every SRAM clock pin, the top's grid and bump feed points of r15, the
-ECO stage, the tile views with measured interface arcs and the `scan_enable`
-sign-off mode. Its tile is signed off: SIGNOFF PASS, 27 checks passed. Its
-top's whole sign-off gives SIGNOFF FAIL with 25 checks passed. The misses
-are output setup at SS (-32.1 ps on 14 `link_out_data` ports) and slew (11
-pins over 320 ps at SS). The checks ir, clocks and record failed only
-because their pending rows had nothing left under them, and those rows are
-removed. Nothing at the top is signed off. Of the project's checks,
-flat-timing and clock-insertion fail and the other six pass. Each open miss
-is in `signoff/pending`. Release 1.0 has not been made, because it needs one
-`make signoff` from a clean checkout with both levels signed off.
+The latest whole build with sign-off is r16 ([runs/r16_frozen_outline_build.rst](runs/r16_frozen_outline_build.rst)),
+the first on the frozen outline. Its tile is signed off: SIGNOFF PASS, 27
+checks passed. Its top's whole sign-off gives SIGNOFF FAIL with 25 checks
+passed; the misses are output setup at SS (-32.1 ps on 14 `link_out_data`
+ports) and slew (11 pins over 320 ps at SS). Nothing at the top is signed
+off. Of the project's checks, flat-timing and clock-insertion fail and the
+other six pass. Each open miss is in `signoff/pending`. Release 1.0 has not
+been made, because it needs one `make signoff` from a clean checkout with
+both levels signed off.
 
-The figures below come from r16 where the row names it, and otherwise from
-r12 (files of commit `63cb72a`). r16's tile was routed at `c8ae004`, its
-views and whole sign-off ran at `83b4b0f`, and its `scan_enable` timing run
-with the configuration of `cb33ce5`. r16's top was built from `83b4b0f`
-and signed off with the configuration of `365b727`, and its hand-off views
-were written with the code of `365b727`. Figures at
-the top rest on the SRAMs' typical-only views and are estimates.
+r17 ([runs/r17_top_ports_and_rebalance.rst](runs/r17_top_ports_and_rebalance.rst))
+rebuilds the top on r16's tile with real buffers at the ports (r16 had hold
+delay cells there), long wires split at 100 um at placement, and a second
+balance of the clock tree on the global routes. It was judged at global
+route, at commit `813feac`: setup at SS -16.5 ps on 31 `link_out_data`
+ports, hold met at every corner, 6 pins over the slew limit at SS, and the
+clock groups within 420.6 to 435.5 ps on the routes' estimate. Its detailed
+routing had not ended when these files were written, so r17 has no
+sign-off. It shows that the port buffers alone do not clear the output
+budget: the `link_out` registers still sit in the west strip, so their
+output crosses the die, and the 100 um wire limit splits that crossing
+into stages of 50 to 80 ps. Two ways of moving the registers failed in
+placement (a region that the placers ignore, and a fence on which global
+placement diverges); a third, placing them by script, is in the r17
+record.
+
+The figures below come from r16 where the row names it, from r17 where it
+names r17, and otherwise from r12 (files of commit `63cb72a`). r16's tile
+was routed at `c8ae004`, its views and whole sign-off ran at `83b4b0f`, and
+its `scan_enable` timing run with the configuration of `cb33ce5`. r16's top
+was built from `83b4b0f` and signed off with the configuration of
+`365b727`, and its hand-off views were written with the code of `365b727`;
+the committed top abstract was opened on M8 and M9 by
+`flow/lef_open_layers.py` at `6293688`. Figures at the top rest on the
+SRAMs' typical-only views and are estimates.
 
 ## Targets and results
 
@@ -60,16 +74,17 @@ the top rest on the SRAMs' typical-only views and are estimates.
 | Tile sign-off | SIGNOFF PASS | PASS, 27 checks passed, on the frozen outline; the `scan_enable` mode's six timing checks pass as well | [r16](runs/r16_frozen_outline_build.rst) |
 | Top sign-off | SIGNOFF PASS | FAIL: 25 checks passed; open: slack and electrical; ir, clocks and record failed only on pending rows that nothing failed under (removed since) | [r16](runs/r16_frozen_outline_build.rst) |
 | Setup and hold, tile | no violation | setup +15.8 ps at SS, hold +12.6 ps at FF | r16 |
-| Setup and hold, top | no violation at any corner | with the tile's views: setup -32.1 ps at SS on 14 `link_out_data` ports (0.157 ns in all), every other setup and hold item met in the `func`, `shift` and `scan_enable` modes at SS, TT and FF | r16 |
+| Setup and hold, top | no violation at any corner | with the tile's views: setup -32.1 ps at SS on 14 `link_out_data` ports (0.157 ns in all), every other setup and hold item met in the `func`, `shift` and `scan_enable` modes at SS, TT and FF; r17 at global route (flow's estimate): setup -16.5 ps at SS on 31 `link_out_data` ports, +104.1 ps at TT, +176.7 ps at FF, hold +18.3 ps at FF | r16; r17 |
 | Setup and hold, flat | no violation at any corner | setup -7.4 ps at SS (9 `link_out_data` ports), +94.1 ps at TT, +159.4 ps at FF; hold +4.7 ps at FF | `make flat-timing`, r16 |
-| Views against flat timing | within 10 ps on interface paths | with the measured interface arcs (r16): tile pins within 7.7 ps but for tile 0,0's `a_in_last` (setup +42.6 ps) and `b_in_last` (hold +42.9 ps); top ports within 7.7 ps but for `scan_in[13]` (13.5 ps at SS, 10.8 at TT, 8.6 at FF) | `make flat-timing`, r16 |
+| Slew, top | at most 320 ps on every pin at every corner | 11 pins over at SS, worst 459.5 ps (r16, sign-off); r17 at global route: 6 pins over at SS, worst 354.4 ps (flow's estimate) | sign-off `electrical`, r16; r17 |
+| Views against flat timing | within 10 ps on interface paths | tile pins within 7.7 ps at SS, 5.6 ps at TT and 3.8 ps at FF (r16's data read again with the corrected reading of tile inputs: the 42.9 ps of tile 0,0's `a_in_last` and `b_in_last` came from reading both at the one net that joins them); top ports within 7.7 ps but for `scan_in[13]` (13.5 ps at SS, 10.8 at TT, 8.6 at FF) | `make flat-timing` on r16, tile pins read again at `077507d` |
 | Tile size | about 23,000 cells (46,000 in the limits) | 27,338 synthesised, 29,629 routed; PE_COLS = 4 | [r01](runs/r01_tile_sizing.rst), r16 |
 | Top's own logic | about 16,000 cells (32,000 in the limits) | 22,559 synthesised, 32,030 logic cells routed | r16 |
 | SLVT share | at most 35% of cells | tile 5.2%, top 6.1%, whole macro 5.3% | `make vt-mix`, r16 |
 | Outline | 1.2:1, die area at most 194,215 um2 (top) and 6,174 um2 (tile) | 482.76 x 402.30 um (194,214 um2) and 78.57 um square (6,173.2 um2), frozen in `c09a044`; r12 was built at 491.18 x 409.32 um | [r04](runs/r04_top_placement.rst), r16 |
 | Tile | square, 58% starting utilisation | 78.57 um square, 58.9% at the start with scan flops, 63.4% routed | `make utilisation`, r16 |
 | Channels | at most 10 um | 7.83 um | r16 |
-| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included | flat, after the derate: insertion at most 451.4 ps at SS (met); skew 154.1 ps at SS and 111.4 ps at TT (missed), 87.3 ps at FF (met); clock slew at TT within sign-off's 60 ps | `make clock-insertion`, sign-off `clocks`, r16 |
+| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included | flat, after the derate: insertion at most 451.4 ps at SS (met); skew 154.1 ps at SS and 111.4 ps at TT (missed), 87.3 ps at FF (met); clock slew at TT within sign-off's 60 ps; r17's second balance on the global routes brought every flop group and SRAM tap to 420.6 to 435.5 ps (nominal SS, flow's estimate), where the routes had shown two operand SRAM taps at 365.8 ps | `make clock-insertion`, sign-off `clocks`, r16; r17 |
 | Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098%; top 2.01% on VDD and 2.03% on VSS with the bump model of [r15](runs/r15_top_ir_trials.rst) | sign-off `ir`, r16 |
 | Idle power | at most 15% of full load | 13.09%: 11.71 mW idle against 89.45 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r16 |
 | Routing | no overflow, no router marker, no open or short | tile and top clean | r16 |
@@ -125,7 +140,9 @@ into `handoff/`.
 | `xprop` | four-state reset simulation of the RTL and the final netlists |
 
 Each has a `-selftest` target that passes only when the check fails on a bad
-input. A stage of the flow reruns only when the content of its inputs
+input. `make handoff-lef-selftest` does the same for the step that opens M8
+and M9 in the top's abstract: it must refuse to open M7, which carries
+signal wires. A stage of the flow reruns only when the content of its inputs
 changes. `make pictures` redraws the placement pictures and the routed top's picture in `runs/`, and
 `make ir-sources` rewrites the IR feed points from both power grids.
 
@@ -134,33 +151,35 @@ changes. `make pictures` redraws the placement pictures and the routed top's pic
 Closed: scan chains stitched at both levels with each clk chain starting at
 its tile, the clock trees, routing, fill and GDS of both levels, `make
 signoff` from a clean checkout to GDS (r12), hand-off views with constraints
-by mode and corner and a pin order, committed under `handoff/`, the ECO
-stage in every build, the `scan_enable` sign-off mode, the tile's sign-off
-on the frozen outline (r16), the top's IR drop (2.01% and 2.03%), clock
-slew and port skew, DRC and LVS on the new grid (r16), the two-macro check
-(r16),
-the project's checks with their self-tests, coverage in CI, both reviews'
-cases (S1 to S4 in [doc/design_review.rst](doc/design_review.rst)), the
-notes for the chip team ([doc/integration.rst](doc/integration.rst)), and
-the RTL freeze with its outline.
+by mode and corner and a pin order, committed under `handoff/`, the top's
+abstract open on M8 and M9 between its straps, the ECO stage in every build,
+the `scan_enable` sign-off mode, the tile's sign-off on the frozen outline
+(r16), the top's IR drop (2.01% and 2.03%), clock slew and port skew, DRC
+and LVS on the new grid (r16), the two-macro check (r16), the tile's views
+against flat timing (within 7.7 ps, r16 data read again), the project's
+checks with their self-tests, coverage in CI, both reviews' cases (S1 to S4
+in [doc/design_review.rst](doc/design_review.rst)), the notes for the chip
+team ([doc/integration.rst](doc/integration.rst)), and the RTL freeze with
+its outline.
 
 Open, each in `signoff/pending` with its figure where sign-off judges it:
 
-- top output setup at SS: -32.1 ps on 14 `link_out_data` ports (r16). The
-  own tree clocks their registers near the mean, but the registers sit far
-  from the east edge and hold repair made their port buffers delay cells;
-- slew: 11 pins over 320 ps at SS, worst 459.5 ps, on the same long wires
-  and port buffers (r16);
-- flat skew: 154.1 ps at SS and 111.4 ps at TT against 100 ps (r16). Each
-  tile spreads its flops over about 77 ps after the derates, and one
-  operand SRAM's clock pin went early (297 ps at SS) between placement and
-  routing;
+- top output setup at SS: -32.1 ps on 14 `link_out_data` ports (r16), and
+  -16.5 ps on 31 at r17's global route. Three attempts so far: the own
+  clock tree (r16), real port buffers (r17), and moving the registers
+  (r17's trials, none placed yet). The registers sit in the west strip, and
+  their output crosses the die;
+- slew: 11 pins over 320 ps at SS, worst 459.5 ps (r16); 6 pins, worst 354.4
+  ps, at r17's global route, on the same output wires;
+- flat skew: 154.1 ps at SS and 111.4 ps at TT against 100 ps (r16). One
+  operand SRAM's clock pin went early between placement and routing, which
+  r17's second balance corrects on the global routes; r17 has not reached
+  the flat check;
 - flat setup at SS: -7.4 ps on 9 `link_out_data` ports (r16);
-- views against flat timing: three pins beyond 10 ps, tile 0,0's
-  `a_in_last` and `b_in_last` (42.9 ps) and the top's `scan_in[13]` (13.5
-  ps at SS) (r16);
-- the top's abstract blocks M8 and M9 whole, so the chip's router can use
-  no track between the macro's straps;
+- views against flat timing at the top's `scan_in[13]` (13.5 ps at SS, r16);
+- the tile's 356 port buffers are HB3xp67 delay cells, as `buffer_ports`
+  chose them; a trial with BUFx4f in their place kept the tile's timing
+  (setup +12.1 ps at SS, hold +18.8 ps at FF) and is for the next tile build;
 - release 1.0, which waits for a clean `make signoff` with both levels
   signed off;
 - kept as they are, with no design change: the B stream's valid and last,
