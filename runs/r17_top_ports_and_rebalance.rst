@@ -148,3 +148,100 @@ OpenROAD's incremental parasitics guard stops when any net is still marked
 invalid, and the global routes' estimate leaves those marks in place. The
 route stage now estimates every net on placement first after the balance
 (``813feac``). The script is not kept; it ran in a scratch folder.
+
+The build of record at global route
+-----------------------------------
+
+Start 6 reused the tree database of starts 3 to 5. Its route stage routed
+globally (about 11 minutes, overflow cleared by extra iterations), measured
+every clock group on the routes' estimate and balanced them again in two
+rounds, routed globally again, repaired, legalised and routed globally a
+third time. The second balance found what r16's sign-off had shown, now
+before detailed routing: the two operand SRAM taps of ``g_buffer[0]``
+(memory 5 and 6) at 365.8 ps against the flops' 415.0 ps, on the routes'
+estimate, nominal SS. After it:
+
+::
+
+   [INFO FLW-0085] clock tree: target 415.0 ps at the flops, tiles' internal 147.1 ps
+   [INFO FLW-0084] clock tree: tap_memory_6 mean 365.8 ps, 3 delay cells
+   [INFO FLW-0085] clock tree: target 427.5 ps at the flops, tiles' internal 147.1 ps
+   [INFO FLW-0086] clock tree: tap_memory_6 balanced at 430.7 ps after global routing
+
+Every flop group, tile branch and SRAM tap then stood at 420.6 to 435.5 ps.
+Repair on the new routes mended 10 slew misses with 12 buffers, brought
+setup from -35.0 ps on 48 endpoints to +5.1 ps, and repaired hold on 104
+endpoints. After the third global route (``reports/5_1_global_route_timing.rpt``,
+functional mode):
+
+::
+
+   caloundra_gemm after global routing and repair, functional mode, global routes' estimate
+   setup ss  WNS   -16.5 ps  TNS    -237.0 ps  failing endpoints 31
+   setup tt  WNS   104.1 ps  TNS       0.0 ps  failing endpoints 0
+   setup ff  WNS   176.7 ps  TNS       0.0 ps  failing endpoints 0
+   hold  ss  WNS    37.5 ps  TNS       0.0 ps  failing endpoints 0
+   hold  tt  WNS    28.0 ps  TNS       0.0 ps  failing endpoints 0
+   hold  ff  WNS    18.3 ps  TNS       0.0 ps  failing endpoints 0
+
+   output12444/A                         320.00  354.38  -34.38 (VIOLATED)
+   _20644_/Y                             320.00  349.60  -29.60 (VIOLATED)
+
+The 31 setup misses are ``link_out_data`` ports. The worst path leaves its
+register at 450.7 ps (the reference is 442.8 ps), and its 509 ps from the
+register's output to the port run through an inverter and seven buffers of
+51 to 82 ps. The port buffer is now a BUFx4f (76 ps) where r16 had a
+199 ps delay cell, but the path gained four buffers: the 100 um wire limit
+splits the crossing from the west strip into short stages, and repair
+warns that a limit below 173 um adds delay (RSZ-0065). Six pins are over
+the slew limit on the routes' estimate, against sixteen in r16's flow
+report after detailed routing.
+
+Detailed routing started at 08:20 UTC. It had not ended when this record
+was written, so r17 has no figure after detailed routing and no sign-off.
+
+What r17 decides
+----------------
+
+- Real buffers at the ports are right, but not enough: the output crossing
+  itself does not fit 581 ps at SS once split at 100 um.
+- The wire limit of 100 um trades setup on long crossings for slew. The
+  next build keeps long wires whole where they are on a timing path, by a
+  limit near repair's own 173 um, and meets slew with the registers closer
+  to their ports.
+- The cause that remains is the registers' place. Two ways of moving them
+  failed in placement (the fence trial above); the next is a script that sets them on
+  legal sites half-way across the north band before global placement.
+- The second balance on the global routes works and is kept.
+
+Trial: the tile with real port buffers
+--------------------------------------
+
+The tile from placement to GDS in a clone of its own, on 4 threads, with
+``gemm_tile_PORT_BUFFER=BUFx4f`` on make's command line (commit
+``493c06f``), from r16's synthesis and floorplan. Its 356 port buffers are
+BUFx4f where r16's tile has HB3xp67. The flow's figures after detailed
+routing (extracted parasitics, functional mode; the ECO stage found no hold
+miss):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r16's tile (HB3xp67 at the ports)
+     - trial (BUFx4f)
+   * - Cell area at placement
+     - 3,516 um2
+     - 3,527 um2
+   * - Setup at SS, TT, FF
+     - +15.8, +104.1, +146.1 ps
+     - +12.1, +123.7, +168.6 ps
+   * - Hold at SS, TT, FF
+     - +40.8, +28.3, +14.1 ps
+     - +42.8, +28.2, +18.8 ps
+
+The worst setup paths at SS are inside the tile in both, so the 3.7 ps
+there is the placement's spread, not the ports. Setup at TT and FF gains
+about 20 ps. No view, sign-off or top was run on the trial tile; the change
+waits for the next tile build, after which the top must be rebuilt on the
+new views.
