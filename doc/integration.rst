@@ -183,16 +183,20 @@ equal a rebuild. The tile's Liberty and the top's carry interface arcs
 measured through the timer at the slew and load index points, with the
 derates of the functional constraints inside the checks and an early and a
 late clock-to-output arc. On r16 they match flat timing within 7.7 ps on
-every interface path but three: tile 0,0's ``a_in_last`` and ``b_in_last``
-(up to 42.9 ps) and the top's ``scan_in[13]`` (13.5 ps at SS, 8.6 ps at
-FF). The top's abstract leaves M8 and M9 open between its straps: OpenROAD's
+every interface path but one, the top's ``scan_in[13]`` (13.5 ps at SS,
+8.6 ps at FF). The tile's pins are within 7.7 ps at SS, 5.6 ps at TT and
+3.8 ps at FF; the 42.9 ps first reported at tile 0,0's ``a_in_last`` and
+``b_in_last`` came from the flat check, which read the two pins at the one
+top-level net that joins them. The top's abstract leaves M8 and M9 open between its straps: OpenROAD's
 ``write_abstract_lef`` blocks every layer that holds a shape over the whole
 macro, and ``flow/lef_open_layers.py`` takes the blockages of M8 and M9 out
 after checking in the routed DEF that no signal net has a wire or a via on
 either, so that the straps stand there only as the VDD and VSS pins' shapes.
 The chip's router may use the tracks between them. M1 to M7 stay blocked
-whole. The tile's abstract blocks M1 to M5 and leaves M6 and above to the top. The views under ``handoff/`` come
-from r16, whose top is not signed off.
+whole. The tile's abstract blocks M1 to M5 and leaves M6 and above to the
+top. The views under ``handoff/`` come from r16, whose top is not signed
+off; its abstract was opened on M8 and M9 from r16's routed DEF at
+``6293688``.
 
 Estimates
 ---------
