@@ -15,8 +15,9 @@ three changes to the top's flow, each aimed at a cause that r16 left open:
 - **Long wires.** Every one of r16's eleven pins over the slew limit at SS
   sat on a wire of 120 to 255 um driven by one buffer, and repair on the
   global routes' estimate had found no slew miss there. The top's
-  ``repair_design`` now splits wires at 100 um, at placement and after
-  global routing (``caloundra_gemm_MAX_WIRE_LENGTH_UM``).
+  ``repair_design`` now splits wires at 100 um at placement
+  (``caloundra_gemm_MAX_WIRE_LENGTH_UM``; the same limit after global
+  routing was dropped at the third start, below).
 - **Second clock balance.** The tree stage balances on placement estimates,
   which count every clock wire at M5's resistance. In r16 the SRAM tap of
   ``g_buffer[0].g_operand[0].g_half[1]``, balanced to 425 ps there, arrived
@@ -28,8 +29,9 @@ three changes to the top's flow, each aimed at a cause that r16 left open:
   the tree stage in ``flow/top_clock_balance.tcl``).
 
 The build of record ran in the release clone at ``813feac`` with ``make
-top-gds NUM_THREADS=8``, from the databases that earlier starts had saved. The tile's stamps for placement, routing and the scan swap
-were rewritten by hand, because the changed scripts leave the tile's flow as
+top-gds NUM_THREADS=8``, from the databases that earlier starts had saved.
+The tile's stamps for placement, routing and the scan swap were rewritten
+by hand, because the changed scripts leave the tile's flow as
 it was (the new settings are empty for the tile); a clean checkout rebuilds
 the same tile.
 
@@ -124,9 +126,8 @@ third of the smaller box, so the placer's free-area figure for the region,
 not the box, is wrong. A fence through the global placer is therefore not a
 way to move these registers here; placing them by script before global
 placement, on legal sites in the north band, is the next attempt. The fence
-code is taken out of ``flow/top_floorplan.py`` again, so that a build from
-the head places as r17 did; the scan swap keeps a flop's group, for the
-next attempt.
+code is taken out of ``flow/top_floorplan.py`` again (``b28af9f``); the
+scan swap keeps a flop's group all the same.
 
 EST-0104 on the tile
 --------------------
@@ -210,8 +211,10 @@ What r17 decides
   limit near repair's own 173 um, and meets slew with the registers closer
   to their ports.
 - The cause that remains is the registers' place. Two ways of moving them
-  failed in placement (the fence trial above); the next is a script that sets them on
-  legal sites half-way across the north band before global placement.
+  failed in placement (the fence trial); the third, a script that sets
+  them on legal sites half-way across the north band before global
+  placement, clears the output side at placement and after the tree
+  (trial below), and is in the flow from ``c37dad7`` for the next build.
 - The second balance on the global routes works and is kept.
 
 Trial: the tile with real port buffers
@@ -245,3 +248,45 @@ there is the placement's spread, not the ports. Setup at TT and FF gains
 about 20 ps. No view, sign-off or top was run on the trial tile; the change
 waits for the next tile build, after which the top must be rebuilt on the
 new views.
+
+Trial: the link registers placed by script
+------------------------------------------
+
+``flow/place_link_registers.py`` (committed at ``c37dad7``, byte-for-byte
+the trial's script but for its messages and checks; its output on r17's
+scan database is identical) sets the 276 ``link_out`` registers on legal
+sites of the north band between x = 221.4 and 261.4 um, y = 376.65 to
+379.89 um, each with the room of an SDFHx4 (a first try without that room
+failed legalisation: repair sized one register up where it stood and it
+overlapped its neighbour, DPL-0033), and marks them FIRM. The trial ran
+r17's placement and tree stages on that database by hand, with r17's
+settings (100 um wire limit, BUFx4f port buffers), on 6 threads, in a
+folder of its own.
+
+At placement (ideal clocks, SS): WNS +6.8 ps, and no link path among the
+worst; read on the placed database, the worst ``link_out`` port has
++134.3 ps (r17: +5.1 ps after repair, with the registers in the west strip)
+and the worst ``link_out`` register input +246.1 ps. The output path now
+runs through five buffers.
+
+After the tree (propagated clocks, placement estimate):
+
+::
+
+   setup ss  WNS   -12.1 ps  TNS     -14.9 ps  failing endpoints 2
+   setup tt  WNS   172.5 ps  TNS       0.0 ps  failing endpoints 0
+   setup ff  WNS   257.9 ps  TNS       0.0 ps  failing endpoints 0
+   hold  ss  WNS    39.7 ps  TNS       0.0 ps  failing endpoints 0
+   hold  tt  WNS    25.7 ps  TNS       0.0 ps  failing endpoints 0
+   hold  ff  WNS    16.0 ps  TNS       0.0 ps  failing endpoints 0
+
+(r17 after the tree: -4.5 ps at SS on 3 endpoints, +31.5 ps at TT, +54.2
+ps at FF.) The two misses are now ``link_in_data`` into the capture
+registers in the west strip: the input ports' buffers feed the far
+``link_out`` registers as well, and repair after global routing has not yet
+run on them. The north band's taps now clock 280 and 81 pins (r17: 15 and
+2), and the tree balanced every group to 426.4 to 438.7 ps. The tree
+stage's hold repair reports 43 hold buffers against r17's 5,102, with the
+same area growth (+0.4%) and the same final hold margin (20.0 ps); why the
+counts differ so much was not looked into, and the next build must read it
+from the database. No routing was run on the trial.

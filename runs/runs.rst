@@ -200,6 +200,39 @@ SRAMs for the top).
      - 4,496
      - r16
 
+   * - t8
+     - caloundra_gemm
+     - global route (r17): BUFx4f port buffers, 100 um wire limit, second clock balance
+     - -16.5
+     - -0.24
+     - +18.3 ps at FF
+     - 0
+     - not run (detailed routing not ended)
+     - not read
+     - r17
+
+   * - p6
+     - caloundra_gemm
+     - placement and tree, link registers set by script (trial)
+     - -12.1 (after the tree)
+     - -0.015
+     - +16.0 ps at FF
+     - not run
+     - not run
+     - not read
+     - r17
+
+   * - r6
+     - gemm_tile
+     - routed, BUFx4f port buffers (trial)
+     - +12.1
+     - 0.0
+     - +18.8 ps at FF
+     - 0
+     - 0 router
+     - not read
+     - r17
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
 in r10, r11, r13, r14 and r15.

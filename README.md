@@ -49,8 +49,13 @@ budget: the `link_out` registers still sit in the west strip, so their
 output crosses the die, and the 100 um wire limit splits that crossing
 into stages of 50 to 80 ps. Two ways of moving the registers failed in
 placement (a region that the placers ignore, and a fence on which global
-placement diverges); a third, placing them by script, is in the r17
-record.
+placement diverges). A third, setting them by script on legal sites half-way
+across the north band before global placement, was tried on r17's
+placement and tree stages: the worst `link_out` port went from +5.1 ps to
++134.3 ps at placement, and after the tree the only two misses at SS
+(-12.1 ps) are inputs to the capture registers. It is in the flow from
+`c37dad7` and has not been routed yet. A trial tile with BUFx4f port
+buffers kept its timing (setup +12.1 ps at SS, hold +18.8 ps at FF).
 
 The figures below come from r16 where the row names it, from r17 where it
 names r17, and otherwise from r12 (files of commit `63cb72a`). r16's tile
@@ -165,10 +170,11 @@ its outline.
 Open, each in `signoff/pending` with its figure where sign-off judges it:
 
 - top output setup at SS: -32.1 ps on 14 `link_out_data` ports (r16), and
-  -16.5 ps on 31 at r17's global route. Three attempts so far: the own
-  clock tree (r16), real port buffers (r17), and moving the registers
-  (r17's trials, none placed yet). The registers sit in the west strip, and
-  their output crosses the die;
+  -16.5 ps on 31 at r17's global route. Attempts so far: the own clock tree
+  (r16) and real port buffers (r17) did not clear it, because the registers
+  sit in the west strip and their output crosses the die. Setting the
+  registers half-way across the north band cleared it at placement and
+  after the tree in a trial, and waits for a routed build;
 - slew: 11 pins over 320 ps at SS, worst 459.5 ps (r16); 6 pins, worst 354.4
   ps, at r17's global route, on the same output wires;
 - flat skew: 154.1 ps at SS and 111.4 ps at TT against 100 ps (r16). One
@@ -180,6 +186,11 @@ Open, each in `signoff/pending` with its figure where sign-off judges it:
 - the tile's 356 port buffers are HB3xp67 delay cells, as `buffer_ports`
   chose them; a trial with BUFx4f in their place kept the tile's timing
   (setup +12.1 ps at SS, hold +18.8 ps at FF) and is for the next tile build;
+- the 100 um wire limit at the top's placement adds delay on long paths
+  (repair warns below 173 um) and is to be set again with the registers
+  moved;
+- r17's tree stage reports 5,102 hold buffers and the trial's 43, with the
+  same area growth, which is not yet explained;
 - release 1.0, which waits for a clean `make signoff` with both levels
   signed off;
 - kept as they are, with no design change: the B stream's valid and last,
