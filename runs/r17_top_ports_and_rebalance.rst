@@ -198,8 +198,10 @@ warns that a limit below 173 um adds delay (RSZ-0065). Six pins are over
 the slew limit on the routes' estimate, against sixteen in r16's flow
 report after detailed routing.
 
-Detailed routing started at 08:20 UTC. It had not ended when this record
-was written, so r17 has no figure after detailed routing and no sign-off.
+Detailed routing started at 08:20 UTC and was stopped after about half an
+hour of its first iteration, to give the machine to the trial below, whose
+registers are where r17's should have been. r17 therefore has no figure
+after detailed routing and no sign-off.
 
 What r17 decides
 ----------------

@@ -43,8 +43,7 @@ balance of the clock tree on the global routes. It was judged at global
 route, at commit `813feac`: setup at SS -16.5 ps on 31 `link_out_data`
 ports, hold met at every corner, 6 pins over the slew limit at SS, and the
 clock groups within 420.6 to 435.5 ps on the routes' estimate. Its detailed
-routing had not ended when these files were written, so r17 has no
-sign-off. It shows that the port buffers alone do not clear the output
+routing was stopped in favour of the trial below, so r17 has no sign-off. It shows that the port buffers alone do not clear the output
 budget: the `link_out` registers still sit in the west strip, so their
 output crosses the die, and the 100 um wire limit splits that crossing
 into stages of 50 to 80 ps. Two ways of moving the registers failed in
@@ -54,7 +53,7 @@ across the north band before global placement, was tried on r17's
 placement and tree stages: the worst `link_out` port went from +5.1 ps to
 +134.3 ps at placement, and after the tree the only two misses at SS
 (-12.1 ps) are inputs to the capture registers. It is in the flow from
-`c37dad7` and has not been routed yet. A trial tile with BUFx4f port
+`c37dad7`, and the trial was taken on to global routing (r17 record). A trial tile with BUFx4f port
 buffers kept its timing (setup +12.1 ps at SS, hold +18.8 ps at FF).
 
 The figures below come from r16 where the row names it, from r17 where it
