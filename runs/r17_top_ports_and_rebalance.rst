@@ -265,6 +265,13 @@ r17's placement and tree stages on that database by hand, with r17's
 settings (100 um wire limit, BUFx4f port buffers), on 6 threads, in a
 folder of its own.
 
+.. image:: caloundra_gemm_place_link_trial.png
+   :alt: The trial's placed top: the link registers in a short band at the top edge, half-way across the die
+
+The picture (``flow/layout_picture.py`` on the trial's placed database)
+shows the registers in the short blue band at the top edge, half-way
+across; in r16 and r17 they sat in the blue cloud of the west strip.
+
 At placement (ideal clocks, SS): WNS +6.8 ps, and no link path among the
 worst; read on the placed database, the worst ``link_out`` port has
 +134.3 ps (r17: +5.1 ps after repair, with the registers in the west strip)
