@@ -270,7 +270,8 @@ folder of its own.
 
 The picture (``flow/layout_picture.py`` on the trial's placed database)
 shows the registers in the short blue band at the top edge, half-way
-across; in r16 and r17 they sat in the blue cloud of the west strip.
+across; in r16 and r17 they sat in the west strip beside the capture
+registers, which are the blue cloud at the top left here.
 
 At placement (ideal clocks, SS): WNS +6.8 ps, and no link path among the
 worst; read on the placed database, the worst ``link_out`` port has
