@@ -299,4 +299,31 @@ run on them. The north band's taps now clock 280 and 81 pins (r17: 15 and
 stage's hold repair reports 43 hold buffers against r17's 5,102, with the
 same area growth (+0.4%) and the same final hold margin (20.0 ps); why the
 counts differ so much was not looked into, and the next build must read it
-from the database. No routing was run on the trial.
+from the database.
+
+The trial's route stage then ran with r17's route script (``813feac``, the
+same as the head's) on 6 threads, to global routing and repair; it was
+left in detailed routing when this record was written. Its report after
+the third global route (``5_1_global_route_timing.rpt``):
+
+::
+
+   setup ss  WNS   -10.6 ps  TNS     -58.1 ps  failing endpoints 7
+   setup tt  WNS   138.6 ps  TNS       0.0 ps  failing endpoints 0
+   setup ff  WNS   215.6 ps  TNS       0.0 ps  failing endpoints 0
+   hold  ss  WNS    36.8 ps  TNS       0.0 ps  failing endpoints 0
+   hold  tt  WNS    22.2 ps  TNS       0.0 ps  failing endpoints 0
+   hold  ff  WNS    10.8 ps  TNS       0.0 ps  failing endpoints 0
+
+   output12787/A                         320.00  413.94  -93.94 (VIOLATED)
+   _20623_/Y                             320.00  395.55  -75.55 (VIOLATED)
+   g_tile_row[0].g_tile_col[0].u_tile/b_in_data[51]  320.00  345.46  -25.46 (VIOLATED)
+   _21199_/Y                             320.00  333.95  -13.95 (VIOLATED)
+
+(r17 at the same point: -16.5 ps at SS on 31 ``link_out_data`` ports,
++104.1 ps at TT, +176.7 ps at FF, 6 pins over the slew limit.) No
+``link_out`` port misses any more. The seven misses at SS run from the
+capture register ``u_link_port.capture_index[1]`` to the operand buffer's
+counters, inside the west strip, and four pins are over the slew limit,
+the worst an output port buffer's input at 413.9 ps. Both are for the next
+build to read and mend; the hold margin at FF (+10.8 ps) is half of r17's.

@@ -53,7 +53,10 @@ across the north band before global placement, was tried on r17's
 placement and tree stages: the worst `link_out` port went from +5.1 ps to
 +134.3 ps at placement, and after the tree the only two misses at SS
 (-12.1 ps) are inputs to the capture registers. It is in the flow from
-`c37dad7`, and the trial was taken on to global routing (r17 record). A trial tile with BUFx4f port
+`c37dad7`. Taken on to global routing, the trial had no `link_out` miss:
+setup -10.6 ps at SS on 7 paths from a capture register to the operand
+buffer's counters, +138.6 ps at TT, hold met, and 4 pins over the slew
+limit (worst 413.9 ps). A trial tile with BUFx4f port
 buffers kept its timing (setup +12.1 ps at SS, hold +18.8 ps at FF).
 
 The figures below come from r16 where the row names it, from r17 where it
@@ -172,8 +175,9 @@ Open, each in `signoff/pending` with its figure where sign-off judges it:
   -16.5 ps on 31 at r17's global route. Attempts so far: the own clock tree
   (r16) and real port buffers (r17) did not clear it, because the registers
   sit in the west strip and their output crosses the die. Setting the
-  registers half-way across the north band cleared it at placement and
-  after the tree in a trial, and waits for a routed build;
+  registers half-way across the north band cleared it in a trial up to
+  global routing, where 7 other paths at SS (-10.6 ps) and 4 slew pins
+  remain; it waits for a routed, signed-off build;
 - slew: 11 pins over 320 ps at SS, worst 459.5 ps (r16); 6 pins, worst 354.4
   ps, at r17's global route, on the same output wires;
 - flat skew: 154.1 ps at SS and 111.4 ps at TT against 100 ps (r16). One
