@@ -213,11 +213,11 @@ SRAMs for the top).
 
    * - p6
      - caloundra_gemm
-     - placement and tree, link registers set by script (trial)
-     - -12.1 (after the tree)
-     - -0.015
-     - +16.0 ps at FF
-     - not run
+     - global route, link registers set by script (trial)
+     - -10.6
+     - -0.06
+     - +10.8 ps at FF
+     - 0
      - not run
      - not read
      - r17
