@@ -46,7 +46,7 @@ $(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb FORCE
 	  $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(VT_LIST) $($*_GLOBAL_ROUTE_ARGS))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
-	DESIGN=$* INPUT=$(@D)/4_cts.odb ROUTE_OUTPUT=$@ OUTPUT=$@ DEF_OUTPUT=$(@D)/5_route.def \
+	DESIGN=$* INPUT=$(@D)/4_cts.odb GRT_OUTPUT=$(@D)/5_1_grt.odb ROUTE_OUTPUT=$@ OUTPUT=$@ DEF_OUTPUT=$(@D)/5_route.def \
 	SPEF_OUTPUT=$(@D)/5_route.spef NETLIST_OUTPUT=$(@D)/5_route.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
 	TOP_LAYER=$($*_TOP_LAYER) GLOBAL_ROUTE_ARGS="$($*_GLOBAL_ROUTE_ARGS)" $(macro_env) \
 	CLOCK_REBALANCE=$($*_CLOCK_REBALANCE) CLOCK_VT=$($*_CLOCK_VT) \

@@ -64,6 +64,9 @@ report_check_types -max_slew -max_capacitance -violators -max_count 20 >> $repor
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 unset_case_analysis [get_ports scan_en]
 
+# The database after global routing and repair, from which a change to detailed routing restarts.
+write_db $::env(GRT_OUTPUT)
+
 # ANTENNAS
 # The ASAP7 technology LEF defines no antenna rules, so check_antennas has nothing to judge and no
 # diodes are inserted. It runs all the same, so that a kit update with rules is noticed.
