@@ -56,12 +56,14 @@ $(BUILD)/%/5_route.def $(BUILD)/%/5_route.spef $(BUILD)/%/5_route.v: $(BUILD)/%/
 
 # ECO
 # Every build passes the routed database through the ECO stage, which writes the final database, DEF,
-# SPEF and netlist. Where no endpoint misses hold at any corner it changes nothing. Otherwise it repairs
-# hold with a margin, puts delay cells where repair gives up, and routes again.
+# SPEF and netlist. It first swaps cells on setup misses, and drivers of pins over the slew limit, to a
+# faster threshold flavour of the same footprint, which needs no routing (flow/eco_vt_swap.tcl, MAX_SLVT_PCT
+# kept). Where no endpoint then misses hold at any corner it routes nothing. Otherwise it repairs hold with
+# a margin, puts delay cells where repair gives up, and routes again.
 export ECO_HOLD_MARGIN_PS ?= 10
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.spef FORCE
-	$(call stamp,$< $(BUILD)/$*/5_route.spef flow/eco.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) \
+	$(call stamp,$< $(BUILD)/$*/5_route.spef flow/eco.tcl flow/eco_vt_swap.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) \
 	  $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) \
 	  $(ECO_HOLD_MARGIN_PS) $(VT_LIST))
 

@@ -35,15 +35,28 @@ if {$::env(CLOCK_REBALANCE) ne ""} {
 }
 
 # Long wires are split at placement only.
+# Repair runs twice, each time on fresh global routes. After one round, r17's trial was met at +5.1 ps with
+# no slew miss on the repair's own estimate, and the legalisation of 283 hold buffers and the routes made
+# anew left -10.6 ps at SS and four pins over the slew limit, with 13 buffers taken out by setup repair.
 unset_case_analysis [get_ports scan_en]
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt -verbose \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+foreach round {1 2} {
+  if {$round == 2} {
+    # As after the clock balance: a placement estimate of every net first clears any net that the first
+    # round's edits left marked (EST-0104).
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+  }
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
+  detailed_placement
+  if {$round == 2} {
+    optimize_mirroring
+  }
+  check_placement -verbose
+  global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair_$round.rpt \
+    -verbose {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 
 # TIMING ON THE GLOBAL ROUTES
 # The figures that judge a change before detailed routing, in the functional mode.
