@@ -176,8 +176,13 @@ include flow/scripts.mk flow/scripts_power.mk flow/scripts_sim.mk
 # CI
 # The floorplan check runs on the placed tile, and once more on a copy with one pin moved to the wrong
 # edge, where it must fail with that pin's name.
-.PHONY: flow-ci check-floorplan-selftest
-flow-ci: tile check-floorplan-selftest
+.PHONY: flow-ci check-floorplan-selftest eco-swap-selftest
+flow-ci: tile check-floorplan-selftest eco-swap-selftest
+
+# The ECO stage's threshold swaps must refuse a pair of cells that differ in outline or pins, and stop on a
+# slew report line that they cannot read.
+eco-swap-selftest:
+	$(OPENROAD) -exit -no_init -no_splash -threads 1 flow/eco_vt_swap_selftest.tcl
 
 SELFTEST := $(TILE)/selftest
 SELFTEST_PORT := a_in_data[0]

@@ -132,6 +132,23 @@ proc setup_candidates {margin} {
   return [list $ends [dict keys $names]]
 }
 
+# The pins that report_check_types -max_slew -violators lists. A line that is not a heading, a rule or a
+# violation stops the stage.
+proc parse_slew_report {text} {
+  set names {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin_name limit slew slack]} {
+      utl::error FLW 41 "threshold swap: unparsed line in the slew report: $line"
+    }
+    lappend names $pin_name
+  }
+  return $names
+}
+
 # Drivers of the pins over their slew limit, read from the checker's own report.
 proc slew_candidates {} {
   sta::redirect_string_begin
@@ -139,14 +156,7 @@ proc slew_candidates {} {
   set text [sta::redirect_string_end]
   set drivers [dict create]
   set pins 0
-  foreach line [split $text "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line] || [regexp {^-+$} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin_name limit slew slack]} {
-      utl::error FLW 41 "threshold swap: unparsed line in the slew report: $line"
-    }
+  foreach pin_name [parse_slew_report $text] {
     incr pins
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} {
