@@ -24,6 +24,38 @@ if {$::env(PORT_BUFFER) ne ""} {
   buffer_ports -inputs -outputs
 }
 
+# A level that names PORT_BUFFER keeps each port's buffer and the wire from the port to it through every
+# later repair, so that each port sees one known cell. In r16, repair had taken the buffer off scan_in[13],
+# which then drove 27.4 fF of wire straight into a BUFx6f, and the top's view, with its lumped pin load,
+# missed flat timing on that port by 13.5 ps; in r18's trial a hold cell stood between link_in_data[8]
+# and its buffer.
+if {$::env(PORT_BUFFER) ne ""} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match ${::env(PORT_BUFFER)}_ASAP7_75t_* [$master getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {[llength $buffers] != 1} {
+      continue
+    }
+    [lindex $buffers 0] setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr kept
+  }
+  utl::info FLW 15 "$kept port buffers and their port wires kept from repair"
+  if {$kept == 0} {
+    utl::error FLW 16 "no port buffer of $::env(PORT_BUFFER) found to keep"
+  }
+}
+
 # DESIGN REPAIR
 # A level that names MAX_WIRE_LENGTH_UM gets its long wires split at that length.
 estimate_parasitics -placement

@@ -40,16 +40,21 @@ caloundra_gemm_GLOBAL_ROUTE_ARGS ?= -resistance_aware
 gemm_tile_CLOCK_REBALANCE ?=
 caloundra_gemm_CLOCK_REBALANCE ?= flow/top_clock_rebalance.tcl
 
+# The top repairs slew on the global routes with a 20% margin (r18's trial: four pins at 352 ps came back
+# on the routes made anew after each round of repair).
+gemm_tile_ROUTE_REPAIR_DESIGN_ARGS ?=
+caloundra_gemm_ROUTE_REPAIR_DESIGN_ARGS ?= -slew_margin 20
+
 $(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
 	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF) $(if $($*_CLOCK_REBALANCE),$($*_CLOCK_REBALANCE) flow/top_clock_balance.tcl),$(if $($*_CLOCK_REBALANCE),$($*_CLOCK_VT)) \
-	  $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(VT_LIST) $($*_GLOBAL_ROUTE_ARGS))
+	  $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(VT_LIST) $($*_GLOBAL_ROUTE_ARGS) repair=$($*_ROUTE_REPAIR_DESIGN_ARGS))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 	DESIGN=$* INPUT=$(@D)/4_cts.odb GRT_OUTPUT=$(@D)/5_1_grt.odb ROUTE_OUTPUT=$@ OUTPUT=$@ DEF_OUTPUT=$(@D)/5_route.def \
 	SPEF_OUTPUT=$(@D)/5_route.spef NETLIST_OUTPUT=$(@D)/5_route.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
 	TOP_LAYER=$($*_TOP_LAYER) GLOBAL_ROUTE_ARGS="$($*_GLOBAL_ROUTE_ARGS)" $(macro_env) \
-	CLOCK_REBALANCE=$($*_CLOCK_REBALANCE) CLOCK_VT=$($*_CLOCK_VT) \
+	ROUTE_REPAIR_DESIGN_ARGS="$($*_ROUTE_REPAIR_DESIGN_ARGS)" CLOCK_REBALANCE=$($*_CLOCK_REBALANCE) CLOCK_VT=$($*_CLOCK_VT) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/route.tcl 2>&1 | tee $(@D)/logs/5_route.log
 
 $(BUILD)/%/5_route.def $(BUILD)/%/5_route.spef $(BUILD)/%/5_route.v: $(BUILD)/%/5_route.odb ;

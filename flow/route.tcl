@@ -34,7 +34,9 @@ if {$::env(CLOCK_REBALANCE) ne ""} {
   estimate_parasitics -global_routing
 }
 
-# Long wires are split at placement only.
+# Long wires are split at placement only. A level that names ROUTE_REPAIR_DESIGN_ARGS passes them to
+# repair_design: the top repairs slew with a margin, since in r18's trial both rounds mended four pins on
+# their own estimate and the routes made anew after each round brought four back, at 352 ps against 320.
 # Repair runs twice, each time on fresh global routes. After one round, r17's trial was met at +5.1 ps with
 # no slew miss on the repair's own estimate, and the legalisation of 283 hold buffers and the routes made
 # anew left -10.6 ps at SS and four pins over the slew limit, with 13 buffers taken out by setup repair.
@@ -46,7 +48,7 @@ foreach round {1 2} {
     estimate_parasitics -placement
     estimate_parasitics -global_routing
   }
-  repair_design
+  repair_design {*}$::env(ROUTE_REPAIR_DESIGN_ARGS)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
   detailed_placement

@@ -124,8 +124,11 @@ placement with the floorplan check and its own failing case, and `signoff
 run --early` at both levels. It ends with a line `ci: N passed, M failed`.
 
 `make signoff` rebuilds both levels from the RTL to GDS, passes each routed
-database through the ECO stage (`flow/eco.tcl`, which repairs hold where an
-endpoint misses and otherwise changes nothing), writes the hand-off views
+database through the ECO stage (`flow/eco.tcl`: cells on setup misses and
+drivers of pins over the slew limit go to a faster threshold flavour of the
+same footprint, which needs no routing (`flow/eco_vt_swap.tcl`); hold is
+repaired and the level routed again only where an endpoint still misses),
+writes the hand-off views
 (`make handoff`: GDS, LEF and Liberty at SS, TT and FF of the top and the
 tile, the top's netlist, SPEF, pin order and the constraints of both modes at
 each corner with port delays as numbers), runs `signoff run` at each level in
@@ -149,7 +152,9 @@ into `handoff/`.
 Each has a `-selftest` target that passes only when the check fails on a bad
 input. `make handoff-lef-selftest` does the same for the step that opens M8
 and M9 in the top's abstract: it must refuse to open M7, which carries
-signal wires. A stage of the flow reruns only when the content of its inputs
+signal wires. `make eco-swap-selftest` (in CI) shows the ECO's threshold
+swaps refusing a pair of cells of another drive or function, and stopping on
+a slew report line that they cannot read. A stage of the flow reruns only when the content of its inputs
 changes. `make pictures` redraws the placement pictures and the routed top's picture in `runs/`, and
 `make ir-sources` rewrites the IR feed points from both power grids.
 
