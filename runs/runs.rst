@@ -233,6 +233,17 @@ SRAMs for the top).
      - not read
      - r17
 
+   * - t9
+     - caloundra_gemm
+     - global route (r18): link registers placed by script, two rounds of repair; cut off in detailed routing
+     - -2.7
+     - -0.00
+     - +13.8 ps at FF
+     - 0
+     - not run (machine shut down during detailed routing)
+     - not read
+     - r18
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
 in r10, r11, r13, r14 and r15.
