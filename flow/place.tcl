@@ -24,11 +24,13 @@ if {$::env(PORT_BUFFER) ne ""} {
   buffer_ports -inputs -outputs
 }
 
-# A level that names PORT_BUFFER keeps each port's buffer and the wire from the port to it through every
-# later repair, so that each port sees one known cell. In r16, repair had taken the buffer off scan_in[13],
-# which then drove 27.4 fF of wire straight into a BUFx6f, and the top's view, with its lumped pin load,
-# missed flat timing on that port by 13.5 ps; in r18's trial a hold cell stood between link_in_data[8]
-# and its buffer.
+# A level that names PORT_BUFFER marks the wire from each port to its buffer as not to be touched, so
+# that repair puts no cell between a port and its buffer; whether any buffer is taken out is read from
+# the routed database. In r16, repair had taken the buffer off scan_in[13], which then drove 27.4 fF of wire
+# straight into a BUFx6f, and the top's view, with its lumped pin load, missed flat timing on that port
+# by 13.5 ps; in r18's trial a hold cell stood between link_in_data[8] and its buffer. The buffer itself
+# stays free for resizing: marked as well, it stopped setup repair at r19's first start (RSZ-3006, no
+# buffer may go in front of a load pin of a marked cell).
 if {$::env(PORT_BUFFER) ne ""} {
   set kept 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -46,11 +48,10 @@ if {$::env(PORT_BUFFER) ne ""} {
     if {[llength $buffers] != 1} {
       continue
     }
-    [lindex $buffers 0] setDoNotTouch 1
     $net setDoNotTouch 1
     incr kept
   }
-  utl::info FLW 15 "$kept port buffers and their port wires kept from repair"
+  utl::info FLW 15 "$kept port wires kept from repair, each with its port buffer"
   if {$kept == 0} {
     utl::error FLW 16 "no port buffer of $::env(PORT_BUFFER) found to keep"
   }
