@@ -244,6 +244,39 @@ SRAMs for the top).
      - not read
      - r18
 
+   * - r7
+     - gemm_tile
+     - release build (r19), from the RTL, whole sign-off
+     - +23.5
+     - 0.0
+     - +11.9 ps (sign-off, all modes and corners)
+     - 0
+     - 0 router; sign-off drc passed
+     - 3,672
+     - r19
+
+   * - t10
+     - gemm_tile
+     - global route (trial): BUFx4f port buffers with their wires kept
+     - +5.5
+     - 0.0
+     - +20.0 ps at FF
+     - 0
+     - not run (stopped in detailed routing to leave memory to r19's top)
+     - not read
+     - r19
+
+   * - t11
+     - caloundra_gemm
+     - release build (r19), global route
+     - -4.8
+     - -0.02
+     - +9.7 ps at FF
+     - 0
+     - not run at global route
+     - not read
+     - r19
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
 in r10, r11, r13, r14 and r15.

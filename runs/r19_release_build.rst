@@ -1,0 +1,128 @@
+R19: the release build
+======================
+
+r19 is the build of this milestone's release: ``make signoff NUM_THREADS=12
+SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record`` in a clone of main, both levels from
+the RTL, with everything that r16 to r18 put in the flow: at the top,
+``BUFx4f`` port buffers, long wires split at 100 um at placement, the 276
+``link_out`` registers set on the north band before global placement, the
+own clock tree with its second balance on the global routes, two rounds of
+repair on the global routes with a 20% slew margin, and the ECO stage's
+threshold swaps; and, new in r19, the wire from each top port to its buffer
+kept from repair.
+
+How it ran
+----------
+
+- First start, at ``50ffbaa`` (13:06 UTC): the tile from the RTL to GDS and
+  its views (35 minutes on 12 threads), the tile's whole sign-off beside the
+  top's build, and the top from the RTL. The top's placement stopped at
+  setup repair: ``50ffbaa`` marked both the port buffers and the port wires
+  as not to be touched, and repair may not put a buffer in front of a load
+  pin of a marked cell::
+
+     [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output12763/A' is dont_touch. Cannot insert a buffer.
+     [ERROR RSZ-3006] Failed to insert buffer before loads for net net12763
+
+  ``b48777e`` marks the port wires only (a small case with forced wire
+  splits, setup and hold repair ran without error and put every hold cell
+  after the port buffers).
+- Second start, at ``b48777e`` (15:05 UTC), in the same clone. The tile's
+  placement stamp was rewritten by hand and its later files touched in
+  order, since ``b48777e`` changed ``flow/place.tcl`` only where a level
+  names a port buffer, which the tile does not; a clean checkout rebuilds the
+  same tile. The top restarted from its placement; synthesis, floorplan,
+  grid and scan swap were kept. The tile's sign-off ran again beside it.
+
+Tile
+----
+
+The tile was built from the RTL at ``50ffbaa`` in 35 minutes on 12 threads.
+Its figures equal r16's where both were read (27,338 cells synthesised,
+die 6,173.2 um2). The ECO stage found nothing to mend:
+
+::
+
+   gemm_tile before the ECO, functional scan_en, extracted parasitics
+   setup ss  WNS    23.5 ps  TNS       0.0 ps  failing endpoints 0
+   hold  ff  WNS    13.5 ps  TNS       0.0 ps  failing endpoints 0
+   threshold swap round 1: 0 setup endpoints under 5 ps, 0 pins over the slew limit
+
+Its whole sign-off passed at both starts:
+
+::
+
+   SIGNOFF PASS gemm_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+Sign-off's own figures: setup +23.5 ps and hold +11.9 ps over its modes and
+corners, power 3.35 mW, die 6,173.2 um2, cell area 3,671.7 um2, 15,055
+timed endpoints.
+
+Top: placement to global route
+------------------------------
+
+All at SS with the 5% derate, functional mode, on the flow's estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r18
+     - r19
+   * - placement
+     - WNS +6.8 ps, 28,664 cells, utilisation 60.1%, SLVT 3.4%
+     - WNS +6.0 ps, 28,678 cells, utilisation 60.1%, SLVT 3.4%
+   * - clock tree and hold repair
+     - setup -12.1 ps on 2 endpoints; hold +16.0 ps at FF; 43 hold buffers
+     - setup +8.2 ps; hold +15.3 ps at FF; 5,314 hold endpoints, 5,025 hold buffers
+   * - global route, after the balance and two rounds of repair
+     - setup -2.7 ps on 1 endpoint; hold +13.8 ps at FF; 4 pins over the slew limit
+     - setup -4.8 ps on 6 endpoints (TNS -16.6 ps), +158.2 ps at TT, +237.3 ps at FF;
+       hold +44.7, +21.4 and +9.7 ps at SS, TT and FF; no pin over the slew limit
+   * - clock groups after the second balance
+     - 422.0 to 438.4 ps
+     - 413.9 to 429.4 ps
+
+The 20% slew margin took the four pins of r18 off the report. The six
+setup misses run from the link port's capture registers, clocked at
+439.9 ps, to the operand buffer's counters, clocked at 378.8 ps, through
+22 cells; they are the paths of r17's trial (-10.6 ps), and of the size that
+the ECO's threshold swaps mend.
+
+Port buffers
+------------
+
+A read of the global-route database (a script of a few lines run by hand, not committed) found
+609 port wires kept, each with its BUFx4f: every output but 22 of the
+``reg_rdata`` outputs, and 175 inputs. The other inputs had no port buffer to keep:
+``buffer_ports`` leaves a port alone when every cell on its wire is already
+a buffer, which is the case for 105 of the 256 ``link_in_data`` ports, 14 of
+the 17 ``scan_in`` ports and most of the link's control inputs. Those ports
+now meet an HB4xp67 hold cell (the link inputs) or a BUFx6f (the scan
+inputs) as their first cell, which repair may move and resize. So the keep
+does not reach ``scan_in[13]``, whose view miss r16 found; the cause given
+for that miss in ``50ffbaa`` (repair taking the buffer out) is not
+confirmed by r19, where the port never had one. The next step is to put a
+port buffer on those ports as well.
+
+Tile trial with BUFx4f port buffers
+-----------------------------------
+
+Beside the top's build, a second clone at ``b48777e`` built the tile with
+``gemm_tile_PORT_BUFFER=BUFx4f`` on 3 threads, so that its 356 port
+buffers are real buffers with their wires kept (r16's tile has HB3xp67
+delay cells there). At global route it matched the release tile: setup
++5.5 ps at SS (release tile +5.9 ps), +114.1 ps at TT (+99.9 ps), hold
++20.0 ps at FF (+18.0 ps), no pin over the slew limit, 28,084 cells at
+placement in both. It was stopped in detailed routing, since with the top's
+router at 34 GB the two left 5 GB of the machine's 47 GB free. It has no
+routed figures and no sign-off.
+
+Top: detailed routing onwards
+-----------------------------
+
+Detailed routing started at about 16:15 UTC on 12 threads, with the
+router at 34 GB. Its first pass ended with 11,834 violations after about
+50 minutes (r16: 10,437 on 8 threads). The routed figures, the ECO, the
+hand-off views, the top's whole sign-off and the project's checks are
+recorded below as each ends.

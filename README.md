@@ -37,27 +37,23 @@ been made, because it needs one `make signoff` from a clean checkout with
 both levels signed off.
 
 r17 ([runs/r17_top_ports_and_rebalance.rst](runs/r17_top_ports_and_rebalance.rst))
-rebuilds the top on r16's tile with real buffers at the ports (r16 had hold
-delay cells there), long wires split at 100 um at placement, and a second
-balance of the clock tree on the global routes. It was judged at global
-route, at commit `813feac`: setup at SS -16.5 ps on 31 `link_out_data`
-ports, hold met at every corner, 6 pins over the slew limit at SS, and the
-clock groups within 420.6 to 435.5 ps on the routes' estimate. Its detailed
-routing was stopped in favour of the trial below, so r17 has no sign-off. It shows that the port buffers alone do not clear the output
-budget: the `link_out` registers still sit in the west strip, so their
-output crosses the die, and the 100 um wire limit splits that crossing
-into stages of 50 to 80 ps. Two ways of moving the registers failed in
-placement (a region that the placers ignore, and a fence on which global
-placement diverges). A third, setting them by script on legal sites half-way
-across the north band before global placement, was tried on r17's
-placement and tree stages: the worst `link_out` port went from +5.1 ps to
-+134.3 ps at placement, and after the tree the only two misses at SS
-(-12.1 ps) are inputs to the capture registers. It is in the flow from
-`c37dad7`. Taken on to global routing, the trial had no `link_out` miss:
-setup -10.6 ps at SS on 7 paths from a capture register to the operand
-buffer's counters, +138.6 ps at TT, hold met, and 4 pins over the slew
-limit (worst 413.9 ps). A trial tile with BUFx4f port
-buffers kept its timing (setup +12.1 ps at SS, hold +18.8 ps at FF).
+put real buffers at the top's ports, split long wires at 100 um at
+placement and balanced the clock groups again on the global routes; its
+trial set the `link_out` registers by script half-way across the north band
+(`flow/place_link_registers.py`), which took every `link_out_data` port off
+the worst paths at global route. r18
+([runs/r18_top_two_repair_rounds.rst](runs/r18_top_two_repair_rounds.rst))
+built the top with all of that, two rounds of repair on the global routes
+and the ECO's threshold swaps, and reached -2.7 ps at SS on one path with
+hold met and 4 pins over the slew limit at global route before the machine
+was shut down in detailed routing. r19
+([runs/r19_release_build.rst](runs/r19_release_build.rst)) is the release
+build, `make signoff` from the RTL at `b48777e` (after a first start at
+`50ffbaa` stopped at the top's placement). Its tile is signed off again
+(SIGNOFF PASS, 26 checks). Its top reached global route with setup -4.8 ps
+at SS on 6 paths (TT +158.2 ps, FF +237.3 ps), hold met at every corner and
+no pin over the slew limit; its detailed routing, ECO, sign-off and project
+checks follow, and their figures replace r16's below once recorded.
 
 The figures below come from r16 where the row names it, from r17 where it
 names r17, and otherwise from r12 (files of commit `63cb72a`). r16's tile
