@@ -7,7 +7,7 @@ elements do the arithmetic, and the top holds eight 256x128 operand SRAMs,
 four 64x64 result SRAMs, the load link, the merge adders, the register port
 and the sequencer. The die arrays 512 copies, abutted east to west.
 
-![Routed top level of r16: the 4 x 4 tile array, the operand SRAMs in the west strip and the merge units in the south strip, cells coloured by unit](runs/caloundra_gemm_route.png)
+![Routed top level of r19: the 4 x 4 tile array, the operand SRAMs in the west strip and the merge units in the south strip, cells coloured by unit](runs/caloundra_gemm_route.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the tile's port
