@@ -25,9 +25,9 @@ why no logic sits between the link pins and their registers. The link of a
 row needs no stall or acknowledge: each beat reaches the macro ``k`` places
 down the row ``k`` cycles after the first. ``make abutment`` times two
 abutted copies joined by their hand-off views at SS, TT and FF, and checks
-that every link pin meets its partner. On r16 the link met setup with
-35.8 ps to spare at SS and hold with 211.2 ps at FF, with the clock pins of
-both copies at the same arrival.
+that every link pin meets its partner. On r19 the link met setup with
+95.4 ps to spare at SS and hold with 185.0 ps at FF (r16: 35.8 ps and
+211.2 ps), with the clock pins of both copies at the same arrival.
 
 Clocks
 ------
@@ -49,22 +49,24 @@ the early derate):
      - Latest flop (ps)
      - ``reg_clk``, earliest to latest (ps)
    * - SS
-     - 297.3
-     - 451.4
-     - 50.5 to 60.9
+     - 335.5
+     - 458.4
+     - 51.5 to 62.6
    * - TT
-     - 236.4
-     - 347.8
-     - 37.6 to 45.1
+     - 261.0
+     - 350.5
+     - 38.3 to 46.4
    * - FF
-     - 204.3
-     - 291.6
-     - 31.1 to 37.4
+     - 221.5
+     - 293.3
+     - 31.7 to 38.5
 
-These are r16's figures, with the macro's own tree. Its skew misses the
-100 ps limit at SS (154.1 ps) and TT (111.4 ps). The earliest pin is one
-operand SRAM's clock pin, and each tile spreads its own flops over about
-77 ps at SS.
+These are r19's figures, with the macro's own tree balanced a second time
+on the global routes. Its skew misses the 100 ps limit at SS (122.9 ps) and
+meets it at TT (89.5 ps) and FF (71.8 ps). The earliest flops are the B
+feed's skew registers of lane 3, the latest are in tile 3,0, and each tile
+spreads its own flops over 77 to 80 ps at SS once the derates are put on
+its tree.
 
 The hand-off Liberty carries the insertion on its interface arcs, and the
 hand-off SDC files give each port delay as a number that includes the
@@ -182,21 +184,18 @@ order into ``handoff/`` in the repository, where sign-off checks that they
 equal a rebuild. The tile's Liberty and the top's carry interface arcs
 measured through the timer at the slew and load index points, with the
 derates of the functional constraints inside the checks and an early and a
-late clock-to-output arc. On r16 they match flat timing within 7.7 ps on
-every interface path but one, the top's ``scan_in[13]`` (13.5 ps at SS,
-8.6 ps at FF). The tile's pins are within 7.7 ps at SS, 5.6 ps at TT and
-3.8 ps at FF; the 42.9 ps first reported at tile 0,0's ``a_in_last`` and
-``b_in_last`` came from the flat check, which read the two pins at the one
-top-level net that joins them. The top's abstract leaves M8 and M9 open between its straps: OpenROAD's
+late clock-to-output arc. On r19 they match flat timing within 10 ps on
+every interface path (``make flat-timing``): the tile's pins within 5.5 ps
+at SS, the top's ports within 9.8 ps (``link_in_index[0]``, setup at SS).
+On r16 the top's ``scan_in[13]`` had differed by 13.5 ps at SS. The top's abstract leaves M8 and M9 open between its straps: OpenROAD's
 ``write_abstract_lef`` blocks every layer that holds a shape over the whole
 macro, and ``flow/lef_open_layers.py`` takes the blockages of M8 and M9 out
 after checking in the routed DEF that no signal net has a wire or a via on
 either, so that the straps stand there only as the VDD and VSS pins' shapes.
 The chip's router may use the tracks between them. M1 to M7 stay blocked
 whole. The tile's abstract blocks M1 to M5 and leaves M6 and above to the
-top. The views under ``handoff/`` come from r16, whose top is not signed
-off; its abstract was opened on M8 and M9 from r16's routed DEF at
-``6293688``.
+top. The Liberty and constraints under ``handoff/`` come from r19's build
+(``b48777e``); its LEF and pin order were the same as r16's, byte for byte.
 
 Estimates
 ---------

@@ -118,11 +118,75 @@ placement in both. It was stopped in detailed routing, since with the top's
 router at 34 GB the two left 5 GB of the machine's 47 GB free. It has no
 routed figures and no sign-off.
 
-Top: detailed routing onwards
------------------------------
+Top: detailed routing and the ECO
+---------------------------------
 
-Detailed routing started at about 16:15 UTC on 12 threads, with the
-router at 34 GB. Its first pass ended with 11,834 violations after about
-50 minutes (r16: 10,437 on 8 threads). The routed figures, the ECO, the
-hand-off views, the top's whole sign-off and the project's checks are
-recorded below as each ends.
+Detailed routing ran from 16:18 to 17:49 UTC on 12 threads (r16: 2 hours
+25 minutes on 8), peak 38.6 GB. It started from 11,834 violations after the
+first pass and ended with none after 17 passes (3,263, 2,852, 169, 38, ...,
+2, 0). 334,623 vias; cell area 116,199 um2 (60% of the core rows).
+
+After routing, on the flow's extraction with the tile views:
+
+::
+
+   caloundra_gemm before the ECO, functional scan_en, extracted parasitics
+   setup ss  WNS    21.5 ps  TNS       0.0 ps  failing endpoints 0
+   setup tt  WNS   180.3 ps  TNS       0.0 ps  failing endpoints 0
+   setup ff  WNS   260.5 ps  TNS       0.0 ps  failing endpoints 0
+   hold  ss  WNS    38.9 ps  TNS       0.0 ps  failing endpoints 0
+   hold  tt  WNS    22.4 ps  TNS       0.0 ps  failing endpoints 0
+   hold  ff  WNS    11.9 ps  TNS       0.0 ps  failing endpoints 0
+   threshold swap round 1: 0 setup endpoints under 5 ps, 0 pins over the slew limit
+   hold endpoints under 10.0 ps at any corner, scan_en free: 0, under 0 ps: 0
+
+The six capture-to-counter misses of the global routes (-4.8 ps) were met
+once routed, with no pin over the slew limit, so the ECO stage passed the
+database through unchanged (FLW-0030). It is the first build whose routed
+top meets setup, hold and slew at every corner in the flow's own timing.
+
+Project checks
+--------------
+
+Run by ``make signoff`` one after another beside the top's whole sign-off,
+on the final databases and the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r16
+     - r19
+   * - ``make flat-timing``: flat setup at SS, TT, FF; hold at FF
+     - -7.4 ps at SS (9 ``link_out_data`` ports)
+     - +5.6, +174.4, +261.5 ps; hold +11.9 ps; PASS
+   * - views against flat timing, limit 10 ps (SS)
+     - tile pins 7.7 ps (read again), top ports 13.5 ps at ``scan_in[13]``
+     - tile pins within 5.5 ps, top ports within 9.8 ps (``link_in_index[0]``,
+       setup); ``scan_in[13]`` 5.3 ps; PASS
+   * - ``make clock-insertion``: flat skew at SS, TT, FF
+     - 154.1, 111.4, 87.3 ps
+     - 122.9, 89.5, 71.8 ps; insertion at most 458.4 ps; FAIL at SS
+   * - ``make abutment`` (hand-off views): setup at SS, hold at FF
+     - +35.8 ps, +211.2 ps
+     - +95.4 ps, +185.0 ps; 276 link pins meet; PASS
+   * - ``make vt-mix``: SLVT share, tile, top, whole macro
+     - 5.2%, 6.1%, 5.3%
+     - 5.4%, 4.6%, 5.3%; PASS
+   * - ``make utilisation``: tile core at the start and routed
+     - 58.9%, 63.4%
+     - 58.9%, 63.4%; PASS
+
+At SS the flat skew is the latest tile flop (458.4 ps, tile 3,0) less the
+earliest top flop (335.5 ps, the B feed's lane 3 skew registers). Each tile
+spreads its flops over 77 to 80 ps once the early and late derates are put
+on its own tree, tile row 0 enters 25 ps before row 3, and the top's own
+flops spread over 102.4 ps. The SRAM clock pins, 297.3 ps in r16, read
+337.8 to 395.9 ps, inside the flops' spread.
+
+Top: whole sign-off
+-------------------
+
+``signoff run signoff/caloundra_gemm.toml --record -j 12`` started at
+18:06 UTC on the final database. Its figures are recorded below as it
+ends.

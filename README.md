@@ -74,27 +74,27 @@ SRAMs' typical-only views and are estimates.
 | Bench | BENCH PASS in every run | tile 11 of 11, top 15 of 15 | r16 |
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | r16 |
 | Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the same seven survivors, none of which can be seen at the ports ([doc/verification.rst](doc/verification.rst)) | r16 |
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks passed, on the frozen outline; the `scan_enable` mode's six timing checks pass as well | [r16](runs/r16_frozen_outline_build.rst) |
+| Tile sign-off | SIGNOFF PASS | PASS, 26 checks passed, in the release build from the RTL (r16: 27, with the `scan_enable` mode's six timing checks also passing) | [r19](runs/r19_release_build.rst) |
 | Top sign-off | SIGNOFF PASS | FAIL: 25 checks passed; open: slack and electrical; ir, clocks and record failed only on pending rows that nothing failed under (removed since) | [r16](runs/r16_frozen_outline_build.rst) |
-| Setup and hold, tile | no violation | setup +15.8 ps at SS, hold +12.6 ps at FF | r16 |
+| Setup and hold, tile | no violation | setup +23.5 ps at SS, hold +11.9 ps (sign-off, all modes and corners) | r19 |
 | Setup and hold, top | no violation at any corner | with the tile's views: setup -32.1 ps at SS on 14 `link_out_data` ports (0.157 ns in all), every other setup and hold item met in the `func`, `shift` and `scan_enable` modes at SS, TT and FF; r17 at global route (flow's estimate): setup -16.5 ps at SS on 31 `link_out_data` ports, +104.1 ps at TT, +176.7 ps at FF, hold +18.3 ps at FF | r16; r17 |
-| Setup and hold, flat | no violation at any corner | setup -7.4 ps at SS (9 `link_out_data` ports), +94.1 ps at TT, +159.4 ps at FF; hold +4.7 ps at FF | `make flat-timing`, r16 |
+| Setup and hold, flat | no violation at any corner | setup +5.6 ps at SS, +174.4 ps at TT, +261.5 ps at FF; hold +11.9 ps at FF | `make flat-timing`, r19 |
 | Slew, top | at most 320 ps on every pin at every corner | 11 pins over at SS, worst 459.5 ps (r16, sign-off); r17 at global route: 6 pins over at SS, worst 354.4 ps (flow's estimate) | sign-off `electrical`, r16; r17 |
-| Views against flat timing | within 10 ps on interface paths | tile pins within 7.7 ps at SS, 5.6 ps at TT and 3.8 ps at FF (r16's data read again with the corrected reading of tile inputs: the 42.9 ps of tile 0,0's `a_in_last` and `b_in_last` came from reading both at the one net that joins them); top ports within 7.7 ps but for `scan_in[13]` (13.5 ps at SS, 10.8 at TT, 8.6 at FF) | `make flat-timing` on r16, tile pins read again at `077507d` |
+| Views against flat timing | within 10 ps on interface paths | tile pins within 5.5 ps at SS; top ports within 9.8 ps (`link_in_index[0]`, setup at SS), `scan_in[13]` 5.3 ps (r16: 13.5 ps) | `make flat-timing`, r19 |
 | Tile size | about 23,000 cells (46,000 in the limits) | 27,338 synthesised, 29,629 routed; PE_COLS = 4 | [r01](runs/r01_tile_sizing.rst), r16 |
 | Top's own logic | about 16,000 cells (32,000 in the limits) | 22,559 synthesised, 32,030 logic cells routed | r16 |
-| SLVT share | at most 35% of cells | tile 5.2%, top 6.1%, whole macro 5.3% | `make vt-mix`, r16 |
+| SLVT share | at most 35% of cells | tile 5.4%, top 4.6%, whole macro 5.3% | `make vt-mix`, r19 |
 | Outline | 1.2:1, die area at most 194,215 um2 (top) and 6,174 um2 (tile) | 482.76 x 402.30 um (194,214 um2) and 78.57 um square (6,173.2 um2), frozen in `c09a044`; r12 was built at 491.18 x 409.32 um | [r04](runs/r04_top_placement.rst), r16 |
-| Tile | square, 58% starting utilisation | 78.57 um square, 58.9% at the start with scan flops, 63.4% routed | `make utilisation`, r16 |
+| Tile | square, 58% starting utilisation | 78.57 um square, 58.9% at the start with scan flops, 63.4% routed | `make utilisation`, r19 |
 | Channels | at most 10 um | 7.83 um | r16 |
-| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included | flat, after the derate: insertion at most 451.4 ps at SS (met); skew 154.1 ps at SS and 111.4 ps at TT (missed), 87.3 ps at FF (met); clock slew at TT within sign-off's 60 ps; r17's second balance on the global routes brought every flop group and SRAM tap to 420.6 to 435.5 ps (nominal SS, flow's estimate), where the routes had shown two operand SRAM taps at 365.8 ps | `make clock-insertion`, sign-off `clocks`, r16; r17 |
+| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included | flat, after the derate: insertion at most 458.4 ps at SS (met); skew 122.9 ps at SS (missed; r16 154.1 ps), 89.5 ps at TT and 71.8 ps at FF (met); the SRAM clock pins at 337.8 to 395.9 ps at SS, inside the flops' spread (r16: one at 297.3 ps) | `make clock-insertion`, r19 |
 | Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098%; top 2.01% on VDD and 2.03% on VSS with the bump model of [r15](runs/r15_top_ir_trials.rst) | sign-off `ir`, r16 |
 | Idle power | at most 15% of full load | 13.09%: 11.71 mW idle against 89.45 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r16 |
 | Routing | no overflow, no router marker, no open or short | tile and top clean | r16 |
 | DRC, LVS | clean | tile: pass; top: pass on the new grid (402 of 2,009 windows, as the command samples them) | r16 |
 | Scan | full scan, chains shift | tile: one chain of 2,074 flops; top: 17 chains, 38,237 stages, every chain shifts | `make scan-shift`, r16 |
 | Reset | no control output unknown after reset | RTL and final netlists: pass | `make xprop`, r16 |
-| Abutment | link pins meet, link timed across the edge | pass at SS, TT and FF with the hand-off views; setup +35.8 ps at SS, hold +211.2 ps at FF | `make abutment`, r16 |
+| Abutment | link pins meet, link timed across the edge | pass at SS, TT and FF with the hand-off views; setup +95.4 ps at SS, hold +185.0 ps at FF; 276 link pins meet | `make abutment`, r19 |
 
 ASAP7 has no LVS deck: sign-off's LVS traces the GDS's metal to every pin.
 
