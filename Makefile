@@ -243,7 +243,10 @@ pictures: $(TILE)/3_place.odb $(TOP)/3_place.odb $(TOP)/final.odb
 # Both levels from the RTL to GDS, the hand-off views, the sign-off command at each level and the
 # project's own scripts. The tile's sign-off runs beside the top's build on SIGNOFF_JOBS, and the project's
 # scripts one after another beside the top's sign-off. Every part runs even when an earlier one fails, and
-# the target fails at the end if any did. Each report is in build/signoff/ and build/scripts*/.
+# the target fails at the end if any did. Each report is in build/signoff/ and build/scripts*/. The recipes
+# run under -e, so the exit codes of sign-off and of the waits are let through here and each verdict is read
+# from its log: in r19 the top's failing sign-off ended the recipe before the project's checks were waited
+# for and before any verdict was written.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the build, to be committed with it.
 PROJECT_CHECKS := flat-timing clock-insertion abutment vt-mix utilisation idle-power scan-shift xprop
 SIGNOFF_JOBS ?= 3
@@ -264,15 +267,15 @@ signoff:
 	  > $(BUILD)/signoff/gemm_tile.log 2>&1 & \
 	tile_run=$$!; \
 	$(MAKE) top-gds handoff || echo caloundra_gemm-build >> $(BUILD)/signoff/failed; \
-	wait $$tile_run; \
+	wait $$tile_run || true; \
 	$(call signoff_verdict,gemm_tile)
 	$(dry_run_stop) for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check > $(BUILD)/signoff/$$check.log 2>&1 || echo $$check >> $(BUILD)/signoff/failed; \
 	done & \
 	checks_run=$$!; \
 	signoff run signoff/caloundra_gemm.toml $(SIGNOFF_ARGS) -j $(NUM_THREADS) --out $(BUILD)/signoff/caloundra_gemm \
-	  > $(BUILD)/signoff/caloundra_gemm.log 2>&1; \
-	wait $$checks_run; \
+	  > $(BUILD)/signoff/caloundra_gemm.log 2>&1 || true; \
+	wait $$checks_run || true; \
 	$(call signoff_verdict,caloundra_gemm)
 	@if [ -s $(BUILD)/signoff/failed ]; then echo "signoff: not signed off: $$(tr '\n' ' ' < $(BUILD)/signoff/failed)"; exit 1; fi
 	@echo "signoff: both levels and every project check passed"
