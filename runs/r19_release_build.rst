@@ -187,6 +187,68 @@ flops spread over 102.4 ps. The SRAM clock pins, 297.3 ps in r16, read
 Top: whole sign-off
 -------------------
 
-``signoff run signoff/caloundra_gemm.toml --record -j 12`` started at
-18:06 UTC on the final database. Its figures are recorded below as it
-ends.
+``signoff run signoff/caloundra_gemm.toml --record -j 12`` ran from 18:06
+to 18:54 UTC on the final database, DRC the longest (3,000 s):
+
+::
+
+   FAIL  rebuilt      2 of 11 items passed, 2 s
+   FAIL  electrical   19 of 20 items passed, 396 s
+           fail pending/*: nothing fails under the pending row caloundra_gemm:electrical: remove the row
+   FAIL  slack        54 of 55 items passed, 403 s
+           fail pending/*: nothing fails under the pending row caloundra_gemm:slack: remove the row
+   PASS  drc          3 of 3 items passed, 3000 s
+   SIGNOFF FAIL caloundra_gemm (not signed off): 26 passed; failed: slack, electrical, rebuilt;
+   not applicable: lock, frozen, antenna, faults, record
+
+Every check of the design passed: setup +24.6 ps and hold +11.9 ps over the
+``func``, ``shift`` and ``scan_enable`` modes at SS, TT and FF with the
+tile's views; no pin over the slew limit (worst 308.4 ps at FF, 297.4 ps at
+SS); IR drop 2.01% on VDD and 2.03% on VSS (limit 2.25%); DRC with no
+violation on 402 of 2,009 windows; LVS, routing, equivalence, bench (15 of
+15), coverage (100% of lines and branches) and mutants (28 of 30, 18 of 20)
+passed; power 139.3 mW (an estimate, the SRAMs' views being typical only).
+Three checks failed on the project's own records, not on the design:
+
+- ``rebuilt``: the Liberty and constraints under ``handoff/`` were r16's.
+  The LEF and the pin order were equal to the rebuild.
+- ``slack`` and ``electrical``: their rows in ``signoff/pending`` had no
+  failing item under them.
+
+``79fb578`` commits r19's views and removes both rows (and the flat-timing
+row, since ``make flat-timing`` passes), and ``abb1584`` commits the
+figures that ``--record`` wrote. The top's whole sign-off was then run
+again, without ``--record``, on the same build at ``abb1584``
+(``--out build/signoff2/caloundra_gemm``), so that the record check compares
+the build with the committed figures. Its verdict is given below.
+
+``make signoff`` itself ended when the top's sign-off returned its failure:
+the recipes run under ``bash -e``, so the failing ``signoff run`` ended the
+recipe before the project's checks were waited for and before the verdicts
+were written, and the last checks (idle-power, scan-shift, xprop) went on
+without make. Each of them wrote its log and passed. ``2d1659d`` lets those
+exit codes through and reads every verdict from its log.
+
+Project checks after the sign-off
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r16
+     - r19
+   * - ``make idle-power``
+     - 13.09%
+     - 12.89%: 11.69 mW idle against 90.73 mW at full load (estimate); PASS
+   * - ``make scan-shift``
+     - 17 chains, 38,237 stages, every chain shifts
+     - the same; PASS
+   * - ``make xprop``
+     - pass
+     - RTL and final netlists; PASS
+
+Second whole sign-off of the top
+--------------------------------
+
+SECOND_RUN_SECTION

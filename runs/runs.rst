@@ -277,6 +277,17 @@ SRAMs for the top).
      - not read
      - r19
 
+   * - t12
+     - caloundra_gemm
+     - release build (r19), routed, ECO (no change), whole sign-off
+     - +24.6
+     - 0.0
+     - +11.9 ps (sign-off, all modes and corners)
+     - 0
+     - 0 router; 0 DRC markers in 402 windows
+     - 4,737
+     - r19
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
 in r10, r11, r13, r14 and r15.

@@ -26,74 +26,80 @@ assertions of `55fa7c5` (reasons in [r09](runs/r09_top_route_signoff.rst)),
 and the tiles' `scan_in` on the top's `scan_in[c]` ports (`be66042`, for
 r09's equivalence miss at the tiles' pins).
 
-The latest whole build with sign-off is r16 ([runs/r16_frozen_outline_build.rst](runs/r16_frozen_outline_build.rst)),
-the first on the frozen outline. Its tile is signed off: SIGNOFF PASS, 27
-checks passed. Its top's whole sign-off gives SIGNOFF FAIL with 25 checks
-passed; the misses are output setup at SS (-32.1 ps on 14 `link_out_data`
-ports) and slew (11 pins over 320 ps at SS). Nothing at the top is signed
-off. Of the project's checks, flat-timing and clock-insertion fail and the
-other six pass. Each open miss is in `signoff/pending`. Release 1.0 has not
-been made, because it needs one `make signoff` from a clean checkout with
-both levels signed off.
+The latest whole build is r19 ([runs/r19_release_build.rst](runs/r19_release_build.rst)),
+`make signoff NUM_THREADS=12 SIGNOFF_ARGS=--record` from the RTL at
+`b48777e` in a clone of main (a first start at `50ffbaa` stopped at the
+top's placement, and the second kept that start's synthesis, floorplan and
+tile). It built both levels to GDS, wrote the hand-off views and ran both
+whole sign-offs and the project's checks:
+
+- **Tile: SIGNOFF PASS**, 26 checks passed.
+- **Top: SIGNOFF FAIL** in that run, with every check of the design passing:
+  setup +24.6 ps and hold +11.9 ps over the `func`, `shift` and
+  `scan_enable` modes at SS, TT and FF, no pin over the slew limit, DRC,
+  LVS, IR drop and routing clean. It failed on `rebuilt`, because the
+  committed views were r16's, and on the `slack` and `electrical` rows of
+  `signoff/pending`, under which nothing failed any more. The views were
+  committed from r19 and both rows removed (`79fb578`), and the top's whole
+  sign-off was run again on the same build at `abb1584`: STATUS_OF_SECOND_RUN
+- **Project checks**: flat-timing, abutment, vt-mix, utilisation,
+  idle-power, scan-shift and xprop pass; clock-insertion fails at SS
+  (flat skew 122.9 ps against 100 ps; met at TT and FF), listed in
+  `signoff/pending`.
+
+Release 1.0 is not named: it needs one `make signoff` from a clean checkout
+with both levels signed off and every project check passing, and the flat
+skew at SS is still open. A rebuild at the current commit is expected to
+repeat r19 (the flow is pinned to its thread count and the views were
+rebuilt equal), but that has not been run.
 
 r17 ([runs/r17_top_ports_and_rebalance.rst](runs/r17_top_ports_and_rebalance.rst))
 put real buffers at the top's ports, split long wires at 100 um at
 placement and balanced the clock groups again on the global routes; its
 trial set the `link_out` registers by script half-way across the north band
 (`flow/place_link_registers.py`), which took every `link_out_data` port off
-the worst paths at global route. r18
+the worst paths. r18
 ([runs/r18_top_two_repair_rounds.rst](runs/r18_top_two_repair_rounds.rst))
-built the top with all of that, two rounds of repair on the global routes
-and the ECO's threshold swaps, and reached -2.7 ps at SS on one path with
-hold met and 4 pins over the slew limit at global route before the machine
-was shut down in detailed routing. r19
-([runs/r19_release_build.rst](runs/r19_release_build.rst)) is the release
-build, `make signoff` from the RTL at `b48777e` (after a first start at
-`50ffbaa` stopped at the top's placement). Its tile is signed off again
-(SIGNOFF PASS, 26 checks). Its top reached global route with setup -4.8 ps
-at SS on 6 paths (TT +158.2 ps, FF +237.3 ps), hold met at every corner and
-no pin over the slew limit; its detailed routing, ECO, sign-off and project
-checks follow, and their figures replace r16's below once recorded.
+added two rounds of repair on the global routes and the ECO's threshold
+swaps, and was cut off in detailed routing when the machine was shut down.
+r19 added a 20% slew margin to the top's repair on the global routes and
+kept the wire from each buffered top port to its buffer out of repair.
 
-The figures below come from r16 where the row names it, from r17 where it
-names r17, and otherwise from r12 (files of commit `63cb72a`). r16's tile
-was routed at `c8ae004`, its views and whole sign-off ran at `83b4b0f`, and
-its `scan_enable` timing run with the configuration of `cb33ce5`. r16's top
-was built from `83b4b0f` and signed off with the configuration of
-`365b727`, and its hand-off views were written with the code of `365b727`;
-the committed top abstract was opened on M8 and M9 by
-`flow/lef_open_layers.py` at `6293688`. Figures at the top rest on the
-SRAMs' typical-only views and are estimates.
+The figures below come from r19 where the row names it, from r16 where it
+names r16 (tile routed at `c8ae004`, top built from `83b4b0f` and signed
+off with the configuration of `365b727`), and otherwise from r12 (files of
+commit `63cb72a`). Figures at the top rest on the SRAMs' typical-only views
+and are estimates.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 63.0 MACs per cycle per PE column | 63.02 (252.06 MACs per cycle, 4 columns) | bench `workload`, r16 |
-| Block latency | at most 350 cycles | 344 | bench `workload`, r16 |
-| Bench | BENCH PASS in every run | tile 11 of 11, top 15 of 15 | r16 |
-| Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | r16 |
-| Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the same seven survivors, none of which can be seen at the ports ([doc/verification.rst](doc/verification.rst)) | r16 |
+| Throughput | at least 63.0 MACs per cycle per PE column | 63.02 (252.06 MACs per cycle, 4 columns) | bench `workload`, r19 |
+| Block latency | at most 350 cycles | 344 | bench `workload`, r19 |
+| Bench | BENCH PASS in every run | tile 11 of 11, top 15 of 15 | r19 |
+| Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | r19 |
+| Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the same survivors as r16, none of which can be seen at the ports ([doc/verification.rst](doc/verification.rst)) | r19 |
 | Tile sign-off | SIGNOFF PASS | PASS, 26 checks passed, in the release build from the RTL (r16: 27, with the `scan_enable` mode's six timing checks also passing) | [r19](runs/r19_release_build.rst) |
-| Top sign-off | SIGNOFF PASS | FAIL: 25 checks passed; open: slack and electrical; ir, clocks and record failed only on pending rows that nothing failed under (removed since) | [r16](runs/r16_frozen_outline_build.rst) |
+| Top sign-off | SIGNOFF PASS | in `make signoff`: FAIL, 26 checks passed; failed only on `rebuilt` (committed views from r16) and on the `slack` and `electrical` rows of `signoff/pending`, under which nothing failed; again on the same build with the views and rows renewed: SECOND_RUN_CELL | [r19](runs/r19_release_build.rst) |
 | Setup and hold, tile | no violation | setup +23.5 ps at SS, hold +11.9 ps (sign-off, all modes and corners) | r19 |
-| Setup and hold, top | no violation at any corner | with the tile's views: setup -32.1 ps at SS on 14 `link_out_data` ports (0.157 ns in all), every other setup and hold item met in the `func`, `shift` and `scan_enable` modes at SS, TT and FF; r17 at global route (flow's estimate): setup -16.5 ps at SS on 31 `link_out_data` ports, +104.1 ps at TT, +176.7 ps at FF, hold +18.3 ps at FF | r16; r17 |
+| Setup and hold, top | no violation at any corner | with the tile's views: setup +24.6 ps, hold +11.9 ps over the `func`, `shift` and `scan_enable` modes at SS, TT and FF (r16: setup -32.1 ps at SS on 14 `link_out_data` ports) | sign-off `slack`, r19 |
 | Setup and hold, flat | no violation at any corner | setup +5.6 ps at SS, +174.4 ps at TT, +261.5 ps at FF; hold +11.9 ps at FF | `make flat-timing`, r19 |
-| Slew, top | at most 320 ps on every pin at every corner | 11 pins over at SS, worst 459.5 ps (r16, sign-off); r17 at global route: 6 pins over at SS, worst 354.4 ps (flow's estimate) | sign-off `electrical`, r16; r17 |
+| Slew, top | at most 320 ps on every pin at every corner | no pin over in any mode or corner; worst 308.4 ps at FF, 297.4 ps at SS (r16: 11 pins over at SS, worst 459.5 ps) | sign-off `electrical`, r19 |
 | Views against flat timing | within 10 ps on interface paths | tile pins within 5.5 ps at SS; top ports within 9.8 ps (`link_in_index[0]`, setup at SS), `scan_in[13]` 5.3 ps (r16: 13.5 ps) | `make flat-timing`, r19 |
-| Tile size | about 23,000 cells (46,000 in the limits) | 27,338 synthesised, 29,629 routed; PE_COLS = 4 | [r01](runs/r01_tile_sizing.rst), r16 |
-| Top's own logic | about 16,000 cells (32,000 in the limits) | 22,559 synthesised, 32,030 logic cells routed | r16 |
+| Tile size | about 23,000 cells (46,000 in the limits) | 27,338 synthesised, 29,644 routed; PE_COLS = 4 | [r01](runs/r01_tile_sizing.rst), r19 |
+| Top's own logic | about 16,000 cells (32,000 in the limits) | 22,559 synthesised, 34,422 logic cells routed | r19 |
 | SLVT share | at most 35% of cells | tile 5.4%, top 4.6%, whole macro 5.3% | `make vt-mix`, r19 |
 | Outline | 1.2:1, die area at most 194,215 um2 (top) and 6,174 um2 (tile) | 482.76 x 402.30 um (194,214 um2) and 78.57 um square (6,173.2 um2), frozen in `c09a044`; r12 was built at 491.18 x 409.32 um | [r04](runs/r04_top_placement.rst), r16 |
 | Tile | square, 58% starting utilisation | 78.57 um square, 58.9% at the start with scan flops, 63.4% routed | `make utilisation`, r19 |
 | Channels | at most 10 um | 7.83 um | r16 |
 | Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included | flat, after the derate: insertion at most 458.4 ps at SS (met); skew 122.9 ps at SS (missed; r16 154.1 ps), 89.5 ps at TT and 71.8 ps at FF (met); the SRAM clock pins at 337.8 to 395.9 ps at SS, inside the flops' spread (r16: one at 297.3 ps) | `make clock-insertion`, r19 |
-| Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098%; top 2.01% on VDD and 2.03% on VSS with the bump model of [r15](runs/r15_top_ir_trials.rst) | sign-off `ir`, r16 |
-| Idle power | at most 15% of full load | 13.09%: 11.71 mW idle against 89.45 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r16 |
-| Routing | no overflow, no router marker, no open or short | tile and top clean | r16 |
-| DRC, LVS | clean | tile: pass; top: pass on the new grid (402 of 2,009 windows, as the command samples them) | r16 |
-| Scan | full scan, chains shift | tile: one chain of 2,074 flops; top: 17 chains, 38,237 stages, every chain shifts | `make scan-shift`, r16 |
-| Reset | no control output unknown after reset | RTL and final netlists: pass | `make xprop`, r16 |
+| Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098% on VDD and 0.090% on VSS; top 2.01% on VDD and 2.03% on VSS with the bump model of [r15](runs/r15_top_ir_trials.rst) | sign-off `ir`, r19 |
+| Idle power | at most 15% of full load | 12.89%: 11.69 mW idle against 90.73 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r19 |
+| Routing | no overflow, no router marker, no open or short | tile and top clean; the top's router ended with 0 violations after 17 passes | r19 |
+| DRC, LVS | clean | tile and top pass (the top on 402 of 2,009 windows, as the command samples them) | r19 |
+| Scan | full scan, chains shift | tile: one chain of 2,074 flops; top: 17 chains, 38,237 stages, every chain shifts | `make scan-shift`, r19 |
+| Reset | no control output unknown after reset | RTL and final netlists: pass | `make xprop`, r19 |
 | Abutment | link pins meet, link timed across the edge | pass at SS, TT and FF with the hand-off views; setup +95.4 ps at SS, hold +185.0 ps at FF; 276 link pins meet | `make abutment`, r19 |
 
 ASAP7 has no LVS deck: sign-off's LVS traces the GDS's metal to every pin.
@@ -158,46 +164,50 @@ changes. `make pictures` redraws the placement pictures and the routed top's pic
 
 Closed: scan chains stitched at both levels with each clk chain starting at
 its tile, the clock trees, routing, fill and GDS of both levels, `make
-signoff` from a clean checkout to GDS (r12), hand-off views with constraints
-by mode and corner and a pin order, committed under `handoff/`, the top's
-abstract open on M8 and M9 between its straps, the ECO stage in every build,
-the `scan_enable` sign-off mode, the tile's sign-off on the frozen outline
-(r16), the top's IR drop (2.01% and 2.03%), clock slew and port skew, DRC
-and LVS on the new grid (r16), the two-macro check (r16), the tile's views
-against flat timing (within 7.7 ps, r16 data read again), the project's
-checks with their self-tests, coverage in CI, both reviews' cases (S1 to S4
-in [doc/design_review.rst](doc/design_review.rst)), the notes for the chip
+signoff` from the RTL to GDS and both sign-offs (r19), hand-off views with
+constraints by mode and corner and a pin order, committed under `handoff/`
+from r19 and equal to its rebuild, the top's abstract open on M8 and M9
+between its straps, the ECO stage in every build, the `scan_enable`
+sign-off mode, the tile's sign-off (r19), the top's setup and hold at every
+mode and corner and its slew (r19, sign-off), flat setup and hold and the
+views against flat timing at the tile's pins and the top's ports (r19,
+`scan_in[13]` included), the top's IR drop (2.01% and 2.03%), DRC and LVS,
+the two-macro check (r19), the project's checks with their self-tests,
+coverage in CI, both reviews' cases (S1 to S4 in
+[doc/design_review.rst](doc/design_review.rst)), the notes for the chip
 team ([doc/integration.rst](doc/integration.rst)), and the RTL freeze with
 its outline.
 
-Open, each in `signoff/pending` with its figure where sign-off judges it:
+Open:
 
-- top output setup at SS: -32.1 ps on 14 `link_out_data` ports (r16), and
-  -16.5 ps on 31 at r17's global route. Attempts so far: the own clock tree
-  (r16) and real port buffers (r17) did not clear it, because the registers
-  sit in the west strip and their output crosses the die. Setting the
-  registers half-way across the north band cleared it in a trial up to
-  global routing, where 7 other paths at SS (-10.6 ps) and 4 slew pins
-  remain; it waits for a routed, signed-off build;
-- slew: 11 pins over 320 ps at SS, worst 459.5 ps (r16); 6 pins, worst 354.4
-  ps, at r17's global route, on the same output wires;
-- flat skew: 154.1 ps at SS and 111.4 ps at TT against 100 ps (r16). One
-  operand SRAM's clock pin went early between placement and routing, which
-  r17's second balance corrects on the global routes; r17 has not reached
-  the flat check;
-- flat setup at SS: -7.4 ps on 9 `link_out_data` ports (r16);
-- views against flat timing at the top's `scan_in[13]` (13.5 ps at SS, r16);
+- flat clock skew at SS: 122.9 ps against 100 ps (r19; r16 154.1 ps), in
+  `signoff/pending`. It is met at TT (89.5 ps) and FF (71.8 ps). Each tile
+  spreads its own flops over 77 to 80 ps at SS once the derates are put on
+  its tree, so the top has about 20 ps for everything else, and tile row 0
+  enters 25 ps before row 3 while the top's own flops spread over 102.4 ps.
+  Two attempts so far: the own tree with a tap at every SRAM clock pin
+  (r16) and a second balance of every group on the global routes (r17 to
+  r19);
+- the top's whole sign-off from a clean `make signoff` at one commit:
+  r19's make ran at `b48777e` with r16's committed views, and the run that
+  the renewed views and pending rows were judged by was a second whole
+  sign-off of the same build (see Status);
+- release 1.0, which waits for both of the above;
+- `buffer_ports` leaves a top port without a buffer when every cell on its
+  wire is already a buffer (105 of the 256 `link_in_data` ports, 14 of the
+  17 `scan_in` ports): those ports meet a hold cell or a repair buffer
+  first. r19's views match flat timing on them within 10 ps, but the fix
+  (a port buffer on those ports as well) is not yet in the flow;
 - the tile's 356 port buffers are HB3xp67 delay cells, as `buffer_ports`
-  chose them; a trial with BUFx4f in their place kept the tile's timing
-  (setup +12.1 ps at SS, hold +18.8 ps at FF) and is for the next tile build;
-- the 100 um wire limit at the top's placement adds delay on long paths
-  (repair warns below 173 um) and is to be set again with the registers
-  moved;
-- r17's tree stage reports 5,102 hold buffers and the trial's 43, with the
-  same area growth, which is not yet explained;
-- release 1.0, which waits for a clean `make signoff` with both levels
-  signed off;
+  chose them; a trial with BUFx4f in their place and their wires kept
+  matched the release tile at global route (setup +5.5 ps at SS, hold
+  +20.0 ps at FF, r19) and was not routed;
+- the tree stage's hold repair put in 5,025 hold buffers in r19, 5,102 in
+  r17 and 43 (with 83 resizes) in r18, for about 5,000 endpoints each
+  time, with the same flow; not explained;
+- the two-macro check times the link with the hand-off views only, not
+  flat across two copies;
 - kept as they are, with no design change: the B stream's valid and last,
   which travel through every tile unread (mutant survivors with no test that
   can reach them), and the top's registers without clock gates of their own,
-  whose idle power is within the limit (13.09%, r16, an estimate).
+  whose idle power is within the limit (12.89%, r19, an estimate).
