@@ -251,4 +251,4 @@ Project checks after the sign-off
 Second whole sign-off of the top
 --------------------------------
 
-SECOND_RUN_SECTION
+Started at 19:02 UTC with ``-j 12``; the rebuilt check passed (11 of 11 items) at its start. Its verdict is added here when it ends.

@@ -41,7 +41,8 @@ whole sign-offs and the project's checks:
   committed views were r16's, and on the `slack` and `electrical` rows of
   `signoff/pending`, under which nothing failed any more. The views were
   committed from r19 and both rows removed (`79fb578`), and the top's whole
-  sign-off was run again on the same build at `abb1584`: STATUS_OF_SECOND_RUN
+  sign-off was started again on the same build at `abb1584`; its verdict is
+  in the r19 record once it ends.
 - **Project checks**: flat-timing, abutment, vt-mix, utilisation,
   idle-power, scan-shift and xprop pass; clock-insertion fails at SS
   (flat skew 122.9 ps against 100 ps; met at TT and FF), listed in
@@ -81,7 +82,7 @@ and are estimates.
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | r19 |
 | Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the same survivors as r16, none of which can be seen at the ports ([doc/verification.rst](doc/verification.rst)) | r19 |
 | Tile sign-off | SIGNOFF PASS | PASS, 26 checks passed, in the release build from the RTL (r16: 27, with the `scan_enable` mode's six timing checks also passing) | [r19](runs/r19_release_build.rst) |
-| Top sign-off | SIGNOFF PASS | in `make signoff`: FAIL, 26 checks passed; failed only on `rebuilt` (committed views from r16) and on the `slack` and `electrical` rows of `signoff/pending`, under which nothing failed; again on the same build with the views and rows renewed: SECOND_RUN_CELL | [r19](runs/r19_release_build.rst) |
+| Top sign-off | SIGNOFF PASS | in `make signoff`: FAIL, 26 checks passed; failed only on `rebuilt` (committed views from r16) and on the `slack` and `electrical` rows of `signoff/pending`, under which nothing failed; run again on the same build with the views and rows renewed (verdict in the r19 record) | [r19](runs/r19_release_build.rst) |
 | Setup and hold, tile | no violation | setup +23.5 ps at SS, hold +11.9 ps (sign-off, all modes and corners) | r19 |
 | Setup and hold, top | no violation at any corner | with the tile's views: setup +24.6 ps, hold +11.9 ps over the `func`, `shift` and `scan_enable` modes at SS, TT and FF (r16: setup -32.1 ps at SS on 14 `link_out_data` ports) | sign-off `slack`, r19 |
 | Setup and hold, flat | no violation at any corner | setup +5.6 ps at SS, +174.4 ps at TT, +261.5 ps at FF; hold +11.9 ps at FF | `make flat-timing`, r19 |
