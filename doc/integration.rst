@@ -118,7 +118,7 @@ and continuing through the top's flops. Every chain ends on the
    * - Chain
      - Ports
      - Clock
-     - Stages (r16)
+     - Stages (r19)
      - Output
    * - 0 to 15
      - ``scan_in[c]``, ``scan_out[c]``
@@ -144,7 +144,7 @@ The macro's supply straps are VDD and VSS pairs of 1.6 um on M8 and M9,
 every 9.6 um, and they run to the macro's edges so that abutted copies join.
 The LEF abstract gives them as pins for the chip's grid. The static IR-drop
 limit of 3% per rail is shared as 0.75% in the tile and 2.25% in the top. The tile reads 0.098% when fed at the top's via stacks,
-and the top 2.01% on VDD and 2.03% on VSS with the bumps below (r16).
+and the top 2.01% on VDD and 2.03% on VSS with the bumps below (r19).
 
 The top's IR analysis assumes flip-chip bumps on a square grid of 57.6 um for
 each rail, the VSS grid offset by (28.8, 28.8) um from the VDD grid, so that
