@@ -251,4 +251,22 @@ Project checks after the sign-off
 Second whole sign-off of the top
 --------------------------------
 
-Started at 19:02 UTC with ``-j 12``; the rebuilt check passed (11 of 11 items) at its start. Its verdict is added here when it ends.
+``signoff run signoff/caloundra_gemm.toml -j 12 --out
+build/signoff2/caloundra_gemm`` ran from 19:02 to 19:54 UTC in the release
+clone at ``abb1584``, on r19's final database and hand-off views:
+
+::
+
+   PASS  rebuilt      11 of 11 items passed, 3 s
+   PASS  electrical   19 of 19 items passed, 463 s
+   PASS  slack        54 of 54 items passed, 472 s
+   PASS  drc          3 of 3 items passed, 2950 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS caloundra_gemm: 30 passed; not applicable: lock, frozen, antenna, faults
+
+So r19's top is signed off by the sign-off command, with the views and
+pending rows of ``abb1584``. It was not a ``make signoff`` of that commit:
+the build ran at ``b48777e``, whose files differ from ``abb1584`` only in
+the committed views, ``signoff/pending``, the files under ``runs/`` and the
+documents. A clean ``make signoff`` at one commit with both levels signed
+off has not been run.

@@ -279,7 +279,7 @@ SRAMs for the top).
 
    * - t12
      - caloundra_gemm
-     - release build (r19), routed, ECO (no change), whole sign-off
+     - release build (r19), routed, ECO (no change), whole sign-off (FAIL on rebuilt and two stale pending rows; run again at abb1584: SIGNOFF PASS)
      - +24.6
      - 0.0
      - +11.9 ps (sign-off, all modes and corners)

@@ -41,8 +41,10 @@ whole sign-offs and the project's checks:
   committed views were r16's, and on the `slack` and `electrical` rows of
   `signoff/pending`, under which nothing failed any more. The views were
   committed from r19 and both rows removed (`79fb578`), and the top's whole
-  sign-off was started again on the same build at `abb1584`; its verdict is
-  in the r19 record once it ends.
+  sign-off was run again on the same build at `abb1584`: **SIGNOFF PASS**,
+  30 checks passed, `rebuilt` and `record` among them. That is the
+  sign-off command's verdict on r19's top, but not yet one `make signoff`
+  of a single commit.
 - **Project checks**: flat-timing, abutment, vt-mix, utilisation,
   idle-power, scan-shift and xprop pass; clock-insertion fails at SS
   (flat skew 122.9 ps against 100 ps; met at TT and FF), listed in
@@ -50,9 +52,10 @@ whole sign-offs and the project's checks:
 
 Release 1.0 is not named: it needs one `make signoff` from a clean checkout
 with both levels signed off and every project check passing, and the flat
-skew at SS is still open. A rebuild at the current commit is expected to
-repeat r19 (the flow is pinned to its thread count and the views were
-rebuilt equal), but that has not been run.
+skew at SS is still open. No script that builds the design has changed
+since `b48777e` (`2d1659d` changes only how `make signoff` collects its
+verdicts), so a rebuild at the current commit should repeat r19, but that
+has not been run.
 
 r17 ([runs/r17_top_ports_and_rebalance.rst](runs/r17_top_ports_and_rebalance.rst))
 put real buffers at the top's ports, split long wires at 100 um at
@@ -82,7 +85,7 @@ and are estimates.
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | r19 |
 | Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the same survivors as r16, none of which can be seen at the ports ([doc/verification.rst](doc/verification.rst)) | r19 |
 | Tile sign-off | SIGNOFF PASS | PASS, 26 checks passed, in the release build from the RTL (r16: 27, with the `scan_enable` mode's six timing checks also passing) | [r19](runs/r19_release_build.rst) |
-| Top sign-off | SIGNOFF PASS | in `make signoff`: FAIL, 26 checks passed; failed only on `rebuilt` (committed views from r16) and on the `slack` and `electrical` rows of `signoff/pending`, under which nothing failed; run again on the same build with the views and rows renewed (verdict in the r19 record) | [r19](runs/r19_release_build.rst) |
+| Top sign-off | SIGNOFF PASS | in `make signoff`: FAIL, 26 checks passed; failed only on `rebuilt` (committed views from r16) and on the `slack` and `electrical` rows of `signoff/pending`, under which nothing failed; run again on the same build at `abb1584` with the views and rows renewed: SIGNOFF PASS, 30 checks passed | [r19](runs/r19_release_build.rst) |
 | Setup and hold, tile | no violation | setup +23.5 ps at SS, hold +11.9 ps (sign-off, all modes and corners) | r19 |
 | Setup and hold, top | no violation at any corner | with the tile's views: setup +24.6 ps, hold +11.9 ps over the `func`, `shift` and `scan_enable` modes at SS, TT and FF (r16: setup -32.1 ps at SS on 14 `link_out_data` ports) | sign-off `slack`, r19 |
 | Setup and hold, flat | no violation at any corner | setup +5.6 ps at SS, +174.4 ps at TT, +261.5 ps at FF; hold +11.9 ps at FF | `make flat-timing`, r19 |
@@ -169,7 +172,8 @@ signoff` from the RTL to GDS and both sign-offs (r19), hand-off views with
 constraints by mode and corner and a pin order, committed under `handoff/`
 from r19 and equal to its rebuild, the top's abstract open on M8 and M9
 between its straps, the ECO stage in every build, the `scan_enable`
-sign-off mode, the tile's sign-off (r19), the top's setup and hold at every
+sign-off mode, the tile's sign-off (r19), the top's sign-off (SIGNOFF PASS
+on r19's build at `abb1584`), the top's setup and hold at every
 mode and corner and its slew (r19, sign-off), flat setup and hold and the
 views against flat timing at the tile's pins and the top's ports (r19,
 `scan_in[13]` included), the top's IR drop (2.01% and 2.03%), DRC and LVS,
