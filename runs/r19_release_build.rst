@@ -1,7 +1,7 @@
 R19: the release build
 ======================
 
-r19 is the build of this milestone's release: ``make signoff NUM_THREADS=12
+r19 is the release build: ``make signoff NUM_THREADS=12
 SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record`` in a clone of main, both levels from
 the RTL, with everything that r16 to r18 put in the flow: at the top,
 ``BUFx4f`` port buffers, long wires split at 100 um at placement, the 276
