@@ -24,13 +24,13 @@ How it ran
      [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output12763/A' is dont_touch. Cannot insert a buffer.
      [ERROR RSZ-3006] Failed to insert buffer before loads for net net12763
 
-  ``b48777e`` marks the port wires only (a small case with forced wire
+  ``b48777e`` marks the port wires only (on a small case with forced wire
   splits, setup and hold repair ran without error and put every hold cell
   after the port buffers).
 - Second start, at ``b48777e`` (15:05 UTC), in the same clone. The tile's
   placement stamp was rewritten by hand and its later files touched in
   order, since ``b48777e`` changed ``flow/place.tcl`` only where a level
-  names a port buffer, which the tile does not; a clean checkout rebuilds the
+  names a port buffer, which the tile does not; a clean checkout would rebuild the
   same tile. The top restarted from its placement; synthesis, floorplan,
   grid and scan swap were kept. The tile's sign-off ran again beside it.
 
