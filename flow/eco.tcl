@@ -41,6 +41,25 @@ set channel [open $report w]
 set_case_analysis 0 [get_ports scan_en]
 timing_summary $channel "$::env(DESIGN) before the ECO, functional scan_en, extracted parasitics"
 
+# CLOCK BALANCE
+# A level that names CLOCK_ECO balances its own clock tree here on the extracted parasitics, ahead of
+# the swaps and hold repair, which then see the new clock arrivals. The plan comes from a run of
+# flow/top_clock_eco.tcl with the slow corner alone. The port budgets count from the mean clock arrival,
+# so the constraints are read again after the edits.
+set ::clock_eco_cells {}
+set ::eco_routing_started 0
+set clock_edits 0
+if {[info exists ::env(CLOCK_ECO)] && $::env(CLOCK_ECO) ne ""} {
+  source $::env(CLOCK_ECO)
+  set clock_edits [clock_eco::apply $::env(REPORT_DIR)/6_eco_clock.plan]
+  if {$clock_edits > 0} {
+    read_constraints $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+    set_case_analysis 0 [get_ports scan_en]
+    timing_summary $channel "$::env(DESIGN) after the clock balance ($clock_edits delay cells added or removed), functional scan_en, routed parasitics where the nets kept them"
+  }
+}
+
 # THRESHOLD SWAPS
 # Setup misses and pins over the slew limit are mended first by threshold swaps, which move no cell and no
 # wire (flow/eco_vt_swap.tcl). On r16's routed top they took setup at SS from -26.5 to +5.2 ps with 66
@@ -75,7 +94,7 @@ foreach vt $::env(VT_LIST) {
 # NOTHING MORE TO MEND
 # The routed database passes through with its threshold swaps only, which leave every net and wire as it
 # was, so the route stage's parasitics stand.
-if {[dict size $missing] == 0} {
+if {[dict size $missing] == 0 && $clock_edits == 0} {
   utl::info FLW 30 "no hold endpoint misses at any corner, so the ECO routes nothing"
   set_case_analysis 0 [get_ports scan_en]
   report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20 >> $report
@@ -95,8 +114,10 @@ foreach inst [$block getInsts] {
 
 # HOLD REPAIR
 # Fill is taken out so that the buffers find room, and goes back in after legalization.
-remove_fillers
-global_route -start_incremental
+if {!$::eco_routing_started} {
+  remove_fillers
+  global_route -start_incremental
+}
 repair_timing -hold -hold_margin $margin -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 
 # Where repair gives up (RSZ-0064), a delay cell goes in front of each endpoint that still misses.
@@ -119,7 +140,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && $name ni $::clock_eco_cells} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

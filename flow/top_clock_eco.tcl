@@ -1,0 +1,389 @@
+# The ECO stage's balance of the top's own clock tree, on the routed database's extracted parasitics.
+# Run first on its own with CLOCK_ECO_PLAN set, with only the slow corner loaded, as sign-off times it:
+# with several corners in one session, OpenSTA's early arrival of a pin is the fast corner's. That run
+# writes the plan. flow/eco.tcl, where the level names this file in CLOCK_ECO, then sources it and
+# applies the plan with clock_eco::apply, before the threshold swaps and hold repair.
+#
+# Why a third balance. The tree stage balances on placement estimates and the route stage on the global
+# routes' estimate, both on each group's mean arrival and without derates. On r19 the flat measure after
+# extraction still read 122.9 ps of skew at SS against 100 ps: the tile branches, balanced within 15 ps
+# at global route, came 22.8 ps apart after extraction (one delay cell more on the south row, from the
+# 15 ps step, and the estimate's error on the long branch wires), and the top's early flops (the B
+# feed's lane 3 skew registers) and late tap (south-east) set the rest. Here the extracted parasitics
+# are the estimate, and the figure balanced is the one that the flat check judges: the earliest early
+# arrival and the latest late arrival, under the sign-off derates, with each tile's flops counted at
+# its clock pin plus its view's shortest and longest internal clock paths, widened on each side by an
+# allowance for what the view leaves out (on r19 the latest tile flop, timed flat, came 5.4 ps after
+# its view's longest path).
+#
+# The plan is made once from the extracted arrivals, because an edit takes the parasitics off the nets
+# that it touches: each tile branch and register tap may lose the delay cells that the earlier balances
+# put in front of it, or gain more, and a leaf driver of the top's flops may gain delay cells in front
+# of it where its flops are the earliest. One step is one delay cell, measured on the cells already in
+# the tree.
+
+set vt_tags [dict create LVT L RVT R SLVT SL]
+set ::env(CLOCK_DELAY_CELL) BUFx2_ASAP7_75t_[dict get $vt_tags $::env(CLOCK_VT)]
+
+namespace eval clock_eco {
+  variable leaf_index 0
+}
+
+# The tile view's shortest and longest internal clock paths at SS.
+proc clock_eco::tile_internal_range {liberty} {
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(.(\[-0-9.\]+)"
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 100 "clock ECO: no $kind arc in $liberty"
+    }
+    lappend values $value
+  }
+  return $values
+}
+
+proc clock_eco::arrival {pin kind} {
+  set value [get_property $pin arrival_${kind}_rise]
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    utl::error FLW 101 "clock ECO: no $kind arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# The tap or branch that a net's clock comes through, walking drivers up the tree.
+proc clock_eco::group_of_net {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[regexp {^clock_(tap_\w+|branch_\w+)$} [$driver getName] -> group]} {
+      return $group
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Elements: each tile, and each leaf driver of the top's flops, with its group, early minimum and late
+# maximum at SS under the SDC's derates.
+proc clock_eco::elements {internal_range} {
+  global tree_block
+  lassign $internal_range internal_min internal_max
+  set elements [dict create]
+  foreach inst [$tree_block getInsts] {
+    if {[[$inst getMaster] getName] ne "gemm_tile"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    set group [group_of_net [[$inst findITerm clk] getNet]]
+    if {![string match branch_* $group]} {
+      utl::error FLW 102 "clock ECO: tile [$inst getName] is not on a branch of the tree"
+    }
+    set allowance $::env(CLOCK_ECO_TILE_ALLOWANCE_PS)
+    dict set elements tile:[$inst getName] [list $group \
+      [expr {[arrival $pin min] + 0.95 * $internal_min - $allowance}] \
+      [expr {[arrival $pin max] + 1.05 * $internal_max + $allowance}]]
+  }
+  # The tiles' views and the SRAMs count as registers too: the tiles are taken above, and the SRAM pins
+  # are balanced by their own taps and count in no skew.
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "gemm_tile" || [string match fake* $master]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} {
+      utl::error FLW 103 "clock ECO: no driver on the clock net of [get_full_name $pin]"
+    }
+    set name leaf:[$driver getName]
+    set early [arrival $pin min]
+    set late [arrival $pin max]
+    if {[dict exists $elements $name]} {
+      lassign [dict get $elements $name] group lowest highest
+      dict set elements $name [list $group [expr {min($lowest, $early)}] [expr {max($highest, $late)}]]
+    } else {
+      set group [group_of_net $net]
+      if {[string match tap_memory_* $group]} {
+        continue
+      }
+      if {$group eq ""} {
+        utl::error FLW 104 "clock ECO: the flop [get_full_name $pin] hangs on no register tap"
+      }
+      dict set elements $name [list $group $early $late]
+    }
+  }
+  return $elements
+}
+
+proc clock_eco::spread {elements} {
+  set lowest 1e30
+  set highest -1e30
+  dict for {name entry} $elements {
+    lassign $entry group early late
+    set lowest [expr {min($lowest, $early)}]
+    set highest [expr {max($highest, $late)}]
+  }
+  return [list $lowest $highest [expr {$highest - $lowest}]]
+}
+
+# Delay cells in front of a group's tap or branch.
+proc clock_eco::chain_length {group} {
+  global tree_block
+  set count 0
+  set pin [[$tree_block findInst clock_$group] findITerm A]
+  while {1} {
+    set driver [[$pin getNet] getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match clock_delay_${group}_* [$driver getName]]} {
+      return $count
+    }
+    incr count
+    set pin [$driver findITerm A]
+  }
+}
+
+# Early and late delay of one step, from the delay cells already in the tree.
+proc clock_eco::step_delays {} {
+  global tree_block
+  set early {}
+  set late {}
+  foreach inst [$tree_block getInsts] {
+    if {![string match clock_delay_* [$inst getName]]} {
+      continue
+    }
+    set input [get_pins [$inst getName]/A]
+    set output [get_pins [$inst getName]/Y]
+    lappend early [expr {[arrival $output min] - [arrival $input min]}]
+    lappend late [expr {[arrival $output max] - [arrival $input max]}]
+  }
+  if {[llength $early] == 0} {
+    utl::error FLW 105 "clock ECO: no delay cell in the tree to measure a step on"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] \
+    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+}
+
+# For a lower bound on the early arrivals, each group takes the shift (in steps, no lower than the
+# removal of all its own cells) that gives the lowest late maximum, with its leaves below the bound
+# raised by steps of their own. Returns the latest late arrival, the group shifts and the leaf steps.
+proc clock_eco::plan_for {elements chains bound step_early step_late max_leaf_steps} {
+  set by_group [dict create]
+  dict for {name entry} $elements {
+    dict lappend by_group [lindex $entry 0] $name
+  }
+  set shifts [dict create]
+  set leaf_steps [dict create]
+  set highest -1e30
+  dict for {group names} $by_group {
+    set best ""
+    for {set shift [expr {-[dict get $chains $group]}]} {$shift <= 6} {incr shift} {
+      set group_high -1e30
+      set steps [dict create]
+      set feasible 1
+      foreach name $names {
+        lassign [dict get $elements $name] - early late
+        set raise 0
+        set moved [expr {$early + $shift * $step_early}]
+        if {$moved < $bound} {
+          if {![string match leaf:* $name]} {
+            set feasible 0
+            break
+          }
+          set raise [expr {int(ceil(($bound - $moved) / $step_early))}]
+          if {$raise > $max_leaf_steps} {
+            set feasible 0
+            break
+          }
+          dict set steps $name $raise
+        }
+        set group_high [expr {max($group_high, $late + ($shift + $raise) * $step_late)}]
+      }
+      if {!$feasible} {
+        continue
+      }
+      # Ties go to the shift with fewer leaf cells.
+      set cost [list $group_high [dict size $steps]]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best 0] - 0.5
+          || ([lindex $cost 0] < [lindex $best 0] + 0.5 && [lindex $cost 1] < [lindex $best 1])} {
+        set best [list {*}$cost $shift $steps]
+      }
+    }
+    if {$best eq ""} {
+      return ""
+    }
+    lassign $best group_high - shift steps
+    dict set shifts $group $shift
+    set leaf_steps [dict merge $leaf_steps $steps]
+    set highest [expr {max($highest, $group_high)}]
+  }
+  return [list $highest $shifts $leaf_steps]
+}
+
+proc clock_eco::leaf_delay {driver_name} {
+  global tree_block
+  variable leaf_index
+  set inst [$tree_block findInst $driver_name]
+  set pin [$inst findITerm A]
+  set net [$pin getNet]
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+  lassign [$inst getLocation] x y
+  while {[$tree_block findInst clock_eco_leaf_$leaf_index] ne "NULL"
+         || [$tree_block findNet clock_eco_leaf_${leaf_index}_net] ne "NULL"} {
+    incr leaf_index
+  }
+  set name clock_eco_leaf_$leaf_index
+  set cell [odb::dbInst_create $tree_block $master $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  set new_net [odb::dbNet_create $tree_block ${name}_net]
+  $new_net setSigType CLOCK
+  [$cell findITerm Y] connect $new_net
+  $pin disconnect
+  $pin connect $new_net
+}
+
+proc clock_eco::plan {report plan_file} {
+  global tree_block
+  set tile_view [lsearch -inline -glob $::env(MACRO_LIBS_SS) *gemm_tile*]
+  set internal_range [tile_internal_range $tile_view]
+  set elements [elements $internal_range]
+  lassign [step_delays] step_early step_late
+  set chains [dict create]
+  dict for {name entry} $elements {
+    set group [lindex $entry 0]
+    if {![dict exists $chains $group]} {
+      dict set chains $group [chain_length $group]
+    }
+  }
+  lassign [spread $elements] lowest highest skew
+
+  # The lower bound runs from the earliest arrival up in half picoseconds; the plan with the least
+  # spread wins, and of equal spreads (within 0.5 ps) the one with fewer leaf cells.
+  set best ""
+  for {set bound $lowest} {$bound <= $lowest + 4 * $step_early} {set bound [expr {$bound + 0.5}]} {
+    set plan [plan_for $elements $chains $bound $step_early $step_late $::env(CLOCK_ECO_MAX_LEAF_STEPS)]
+    if {$plan eq ""} {
+      continue
+    }
+    lassign $plan planned_high shifts leaf_steps
+    set cells [tcl::mathop::+ 0 {*}[dict values $leaf_steps]]
+    set planned_skew [expr {$planned_high - $bound}]
+    if {$best eq "" || $planned_skew < [lindex $best 0] - 0.5
+        || ($planned_skew < [lindex $best 0] + 0.5 && $cells < [lindex $best 2])} {
+      set best [list $planned_skew $bound $cells $shifts $leaf_steps]
+    }
+  }
+  set channel [open $report w]
+  puts $channel "clock ECO plan at SS alone on the extracted parasitics, sign-off derates, tiles by their view's internal paths"
+  puts $channel "tile allowance: $::env(CLOCK_ECO_TILE_ALLOWANCE_PS) ps on each side"
+  puts $channel [format "step: early %.1f ps, late %.1f ps (%s)" $step_early $step_late $::env(CLOCK_DELAY_CELL)]
+  puts $channel [format "before: earliest early %.1f ps, latest late %.1f ps, spread %.1f ps" $lowest $highest $skew]
+  set actions {}
+  if {$best eq "" || [lindex $best 0] > $skew - 1.0} {
+    puts $channel "no plan narrows the spread by 1 ps or more: the tree is left as it is"
+    utl::info FLW 106 [format "clock ECO: spread %.1f ps at SS, no change" $skew]
+  } else {
+    lassign $best planned_skew bound cells shifts leaf_steps
+    puts $channel [format "plan: earliest early %.1f ps, spread %.1f ps, %d leaf delay cells" $bound $planned_skew $cells]
+    dict for {group shift} $shifts {
+      if {$shift != 0} {
+        puts $channel [format "  %-20s %+d delay cells (had %d)" $group $shift [dict get $chains $group]]
+        lappend actions [list group $group $shift]
+      }
+    }
+    dict for {name steps} $leaf_steps {
+      set driver [string range $name 5 end]
+      lassign [dict get $elements $name] group early late
+      puts $channel [format "  leaf %-44s of %-16s early %.1f ps: %d delay cells" $driver $group $early $steps]
+      lappend actions [list leaf $driver $steps]
+    }
+    utl::info FLW 108 [format "clock ECO: spread %.1f ps at SS, planned %.1f ps" $skew $planned_skew]
+  }
+  close $channel
+  set channel [open $plan_file w]
+  puts $channel [join $actions \n]
+  close $channel
+}
+
+# Applies the plan to the database of the ECO session and returns the number of cells added or removed.
+proc clock_eco::apply {plan_file} {
+  global tree_block
+  set channel [open $plan_file]
+  set actions [split [string trim [read $channel]] \n]
+  close $channel
+  if {[llength $actions] == 0} {
+    return 0
+  }
+
+  # Fill comes out so that the new cells find room, and the global routes follow the edits.
+  remove_fillers
+  global_route -start_incremental
+  set ::eco_routing_started 1
+  set before [dict create]
+  foreach inst [$tree_block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set edits 0
+  foreach action $actions {
+    lassign $action kind name count
+    if {$kind eq "group" && $count < 0} {
+      set removed [remove_delay_in_front $name [expr {-$count}]]
+      if {$removed != -$count} {
+        utl::error FLW 107 "clock ECO: $removed of [expr {-$count}] delay cells removed in front of $name"
+      }
+    } elseif {$kind eq "group"} {
+      delay_in_front $name $count
+    } elseif {$kind eq "leaf"} {
+      for {set step 0} {$step < $count} {incr step} {
+        leaf_delay $name
+      }
+    } else {
+      utl::error FLW 109 "clock ECO: unknown action '$action' in $plan_file"
+    }
+    incr edits [expr {abs($count)}]
+  }
+  foreach inst [$tree_block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend ::clock_eco_cells [$inst getName]
+    }
+  }
+  utl::info FLW 99 "clock ECO: $edits delay cells added or removed by $plan_file"
+  return $edits
+}
+
+if {[info exists ::env(CLOCK_ECO_PLAN)]} {
+  # PLAN RUN
+  # The routed database with the slow corner alone, its extraction and the functional SDC.
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  set_thread_count $::env(NUM_THREADS)
+  read_db $::env(INPUT)
+  set tree_block [ord::get_db_block]
+  foreach vt $::env(VT_LIST) {
+    foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
+      lassign [split $group _] kind release
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_SS_nldm_$release
+    }
+  }
+  foreach lib $::env(MACRO_LIBS_SS) {
+    read_liberty $lib
+  }
+  read_spef $::env(SPEF_INPUT)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  set_case_analysis 0 [get_ports scan_en]
+  source flow/top_clock_balance.tcl
+  clock_eco::plan $::env(REPORT_DIR)/6_eco_clock.rpt $::env(CLOCK_ECO_PLAN)
+} else {
+  set tree_block [ord::get_db_block]
+  source flow/top_clock_balance.tcl
+}
