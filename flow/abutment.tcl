@@ -1,6 +1,11 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 
+# VIEW is "model" (default): each macro is the top's Liberty view; or "flat": each macro is the top's
+# routed netlist with its extracted parasitics, and its sixteen tiles theirs, so that the link is
+# timed through both macros' own clock trees.
+set view [expr {[info exists ::env(VIEW)] && $::env(VIEW) ne "" ? $::env(VIEW) : "model"}]
+
 proc fail {message} {
   puts "abutment $::corner: FAIL $message"
   exit 1
@@ -9,13 +14,21 @@ proc fail {message} {
 if {$corner ni {ss tt ff}} {
   fail "CORNER must be ss, tt or ff"
 }
+if {$view ni {model flat}} {
+  fail "VIEW must be model or flat"
+}
 
-foreach name {TOP_LEF TOP_LIB MEMORY_LIBS SDC OUTPUT_DIR} {
+set required {TOP_LEF TOP_LIB MEMORY_LIBS SDC OUTPUT_DIR}
+set inputs_flat {}
+if {$view eq "flat"} {
+  set inputs_flat {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF}
+}
+foreach name [concat $required $inputs_flat] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-foreach file [list {*}$::env(MEMORY_LIBS) $::env(SDC)] {
+foreach file [list {*}$::env(MEMORY_LIBS) $::env(SDC) {*}[lmap name $inputs_flat {set ::env($name)}]] {
   if {![file readable $file]} {
     fail "$file does not exist"
   }
@@ -77,7 +90,11 @@ foreach mterm [$master getMTerms] {
 
 set failures {}
 set channel [open $output.rpt w]
-puts $channel "abutment at $corner: caloundra_gemm from $::env(TOP_LEF) and $::env(TOP_LIB)"
+if {$view eq "flat"} {
+  puts $channel "abutment at $corner, flat: caloundra_gemm from $::env(TOP_LEF), $::env(TOP_NETLIST) and $::env(TOP_SPEF), tiles from $::env(TILE_NETLIST) and $::env(TILE_SPEF)"
+} else {
+  puts $channel "abutment at $corner: caloundra_gemm from $::env(TOP_LEF) and $::env(TOP_LIB)"
+}
 puts $channel [format "macro width %.3f um, %d link inputs, %d link outputs" \
   [expr {double($width) / $unit}] [dict size $inputs] [dict size $outputs]]
 
@@ -127,10 +144,50 @@ foreach vt {LVT RVT SLVT} {
 foreach lib $::env(MEMORY_LIBS) {
   read_liberty $lib
 }
-read_liberty $::env(TOP_LIB)
-set model [lindex [get_lib_cells */caloundra_gemm] 0]
-if {$model eq ""} {
-  fail "$::env(TOP_LIB) holds no cell caloundra_gemm"
+# PORTS
+# From the view's cell, or in the flat run from the netlist's port declarations, so that the Liberty
+# cell and the Verilog module of one name never meet in one session.
+set port_list {}
+if {$view eq "model"} {
+  read_liberty $::env(TOP_LIB)
+  set model [lindex [get_lib_cells */caloundra_gemm] 0]
+  if {$model eq ""} {
+    fail "$::env(TOP_LIB) holds no cell caloundra_gemm"
+  }
+  set iterator [$model liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    set direction [sta::liberty_port_direction $port]
+    set range ""
+    if {[$port is_bus]} {
+      set bits {}
+      set members [$port member_iterator]
+      while {[$members has_next]} {
+        regexp {\[(\d+)\]$} [get_name [$members next]] -> bit
+        lappend bits $bit
+      }
+      $members finish
+      set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
+    }
+    lappend port_list [list [get_name $port] $direction $range]
+  }
+  $iterator finish
+} else {
+  set netlist [open $::env(TOP_NETLIST)]
+  set in_module 0
+  while {[gets $netlist line] >= 0} {
+    if {[regexp {^module caloundra_gemm\M} $line]} {
+      set in_module 1
+    } elseif {$in_module && [regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);} $line -> direction range name]} {
+      lappend port_list [list $name $direction $range]
+    } elseif {$in_module && [regexp {^\s*(wire|endmodule|[A-Za-z_]\w*\s+\S+\s*\()} $line]} {
+      break
+    }
+  }
+  close $netlist
+  if {[llength $port_list] == 0} {
+    fail "no ports of module caloundra_gemm in $::env(TOP_NETLIST)"
+  }
 }
 
 # The model lists the supply pins as plain inputs, and they are left out.
@@ -139,24 +196,10 @@ set declarations {}
 set wires {}
 set west_pins {}
 set east_pins {}
-set iterator [$model liberty_port_iterator]
-while {[$iterator has_next]} {
-  set port [$iterator next]
-  set name [get_name $port]
-  set direction [sta::liberty_port_direction $port]
+foreach entry $port_list {
+  lassign $entry name direction range
   if {$direction ni {input output} || $name in {VDD VSS}} {
     continue
-  }
-  set range ""
-  if {[$port is_bus]} {
-    set bits {}
-    set members [$port member_iterator]
-    while {[$members has_next]} {
-      regexp {\[(\d+)\]$} [get_name [$members next]] -> bit
-      lappend bits $bit
-    }
-    $members finish
-    set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
   }
   lappend ports $name
   lappend declarations "  $direction $range$name;"
@@ -174,7 +217,6 @@ while {[$iterator has_next]} {
     lappend east_pins ".$name\($name\)"
   }
 }
-$iterator finish
 
 set pair $output.v
 set netlist [open $pair w]
@@ -186,8 +228,50 @@ puts $netlist "  caloundra_gemm east ([join $east_pins {, }]);"
 puts $netlist "endmodule"
 close $netlist
 
+if {$view eq "flat"} {
+  read_verilog $::env(TOP_NETLIST)
+  read_verilog $::env(TILE_NETLIST)
+}
 read_verilog $pair
 link_design caloundra_gemm_pair
+
+# PARASITICS
+# Each macro gets the top's extraction under its instance, and each of the 32 tiles the tile's. The
+# wire between the two macros has no length, since their link pins meet at the shared edge.
+if {$view eq "flat"} {
+  set tiles [get_cells -quiet -hierarchical -filter "ref_name == gemm_tile" *]
+  if {[llength $tiles] != 32} {
+    fail "[llength $tiles] instances of gemm_tile found in the pair, expected 32"
+  }
+  foreach macro {west east} {
+    read_spef -path $macro $::env(TOP_SPEF)
+  }
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+  }
+  # A driver without parasitics counts only if its net has a load, as in flow/flat_timing.tcl.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated {}
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set driver [sta::find_pin [string trim $line]]
+    if {$driver eq "NULL" || $driver eq ""} {
+      continue
+    }
+    set connected [$driver connected_pin_iterator]
+    while {[$connected has_next]} {
+      if {[[$connected next] is_load]} {
+        lappend unannotated [get_full_name $driver]
+        break
+      }
+    }
+    $connected finish
+  }
+  if {[llength $unannotated] > 0} {
+    fail "[llength $unannotated] loaded drivers without parasitics in the pair, first: [lindex $unannotated 0]"
+  }
+}
 set ::clock_tree_built 1
 sta::redirect_string_begin
 set failed [catch {read_sdc $::env(SDC)} message]
@@ -217,10 +301,23 @@ set hold_worst ""
 set unconstrained {}
 set setup_failing {}
 set hold_failing {}
+# In the flat pair the link pins are hierarchical, and each one's slack is that of the worst path
+# through it.
+proc link_slack {pin side} {
+  if {$::view eq "model"} {
+    return [slack_value $pin slack_$side]
+  }
+  set path [lindex [find_timing_paths -path_delay $side -through $pin -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  return [slack_value $path slack]
+}
+
 foreach pin [get_pins east/link_in_*] {
   set name [get_full_name $pin]
-  set setup [slack_value $pin slack_max]
-  set hold [slack_value $pin slack_min]
+  set setup [link_slack $pin max]
+  set hold [link_slack $pin min]
   if {$setup eq "" || $hold eq ""} {
     lappend unconstrained $name
     continue
@@ -243,7 +340,7 @@ foreach pin [get_pins east/link_in_*] {
 
 set out_max ""
 set out_min ""
-foreach pin [get_pins west/link_out_*] {
+foreach pin [expr {$view eq "model" ? [get_pins west/link_out_*] : {}}] {
   foreach edge {rise fall} {
     set late [slack_value $pin arrival_max_$edge]
     set early [slack_value $pin arrival_min_$edge]
@@ -279,10 +376,17 @@ if {[llength $hold_failing] > 0} {
   lappend failures [format "hold misses by %.1f ps at %s" [expr {-$hold_worst}] $hold_pin]
 }
 
-report_checks -path_delay max -through [get_pins west/link_out_*] -to [get_pins east/link_in_*] \
-  -fields {slew cap} -digits 1 > $output.paths
-report_checks -path_delay min -through [get_pins west/link_out_*] -to [get_pins east/link_in_*] \
-  -fields {slew cap} -digits 1 >> $output.paths
+if {$view eq "model"} {
+  report_checks -path_delay max -through [get_pins west/link_out_*] -to [get_pins east/link_in_*] \
+    -fields {slew cap} -digits 1 > $output.paths
+  report_checks -path_delay min -through [get_pins west/link_out_*] -to [get_pins east/link_in_*] \
+    -fields {slew cap} -digits 1 >> $output.paths
+} else {
+  report_checks -path_delay max -through [get_pins west/link_out_*] -through [get_pins east/link_in_*] \
+    -fields {slew cap} -digits 1 > $output.paths
+  report_checks -path_delay min -through [get_pins west/link_out_*] -through [get_pins east/link_in_*] \
+    -fields {slew cap} -digits 1 >> $output.paths
+}
 
 set channel [open $output.rpt a]
 if {[llength $failures] > 0} {

@@ -83,6 +83,122 @@ proc summary {groups} {
   return [list $count $lowest $highest $first_pin $last_pin]
 }
 
+# COMMON PATH
+# The architecture budgets skew as 100 ps less the derate on the unshared length of the tree. The
+# verdict above counts the derate over the whole path, the shared trunk included; this figure takes
+# out, for each pair of flops, the late less the early arrival at the last pin of the tree that they
+# share, and reports the largest skew that remains. It is reported beside the verdict and does not
+# decide it. The tree is walked from every flop's clock pin up through the drivers' A or CLK pins.
+proc tree_parent {pin} {
+  set driver ""
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_driver] && ([$other is_leaf] || [$other is_top_level_port])} {
+      set driver $other
+    }
+  }
+  $connected finish
+  return $driver
+}
+
+proc common_path_skew {clock} {
+  array set parent {}
+  array set late {}
+  array set early {}
+  array set children {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set node [get_full_name $pin]
+    set late($node) [get_property $pin arrival_max_rise]
+    set early($node) [get_property $pin arrival_min_rise]
+    set driver [tree_parent $pin]
+    while {$driver ne ""} {
+      set up [get_full_name $driver]
+      set parent($node) $up
+      lappend children($up) $node
+      if {[info exists late($up)]} {
+        break
+      }
+      set late($up) [get_property $driver arrival_max_rise]
+      set early($up) [get_property $driver arrival_min_rise]
+      if {[$driver is_top_level_port]} {
+        break
+      }
+      set input ""
+      foreach name {A CLK} {
+        set candidate [[$driver instance] find_pin $name]
+        if {$candidate ne "NULL" && $candidate ne ""} {
+          set input $candidate
+          break
+        }
+      }
+      if {$input eq ""} {
+        return [list error "no A or CLK pin on [get_full_name [$driver instance]]"]
+      }
+      set node $up
+      set driver [tree_parent $input]
+    }
+    if {$driver eq ""} {
+      return [list error "the tree above [get_full_name $pin] has no driver"]
+    }
+  }
+  set roots {}
+  foreach node [array names children] {
+    if {![info exists parent($node)]} {
+      lappend roots $node
+    }
+  }
+  if {[llength $roots] != 1} {
+    return [list error "[llength $roots] roots in the tree of $clock"]
+  }
+  # Bottom-up: the latest late and earliest early flop under each pin, and at each branching pin the
+  # worst pair from different branches less that pin's late less early arrival.
+  set order [list [lindex $roots 0]]
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set node [lindex $order $index]
+    if {[info exists children($node)]} {
+      lappend order {*}$children($node)
+    }
+  }
+  set best [list -1e30]
+  foreach node [lreverse $order] {
+    if {![info exists children($node)]} {
+      set highest($node) [list $late($node) $node]
+      set lowest($node) [list $early($node) $node]
+      continue
+    }
+    set highest($node) [list -1e30 ""]
+    set lowest($node) [list 1e30 ""]
+    set kids $children($node)
+    foreach kid $kids {
+      if {[lindex $highest($kid) 0] > [lindex $highest($node) 0]} {
+        set highest($node) $highest($kid)
+      }
+      if {[lindex $lowest($kid) 0] < [lindex $lowest($node) 0]} {
+        set lowest($node) $lowest($kid)
+      }
+    }
+    if {[llength $kids] > 1} {
+      set credit [expr {$late($node) - $early($node)}]
+      # The worst pair is the latest branch against the earliest other branch.
+      set sorted_high [lsort -real -decreasing -index 0 [lmap kid $kids {list [lindex $highest($kid) 0] $kid}]]
+      set sorted_low [lsort -real -increasing -index 0 [lmap kid $kids {list [lindex $lowest($kid) 0] $kid}]]
+      foreach high [lrange $sorted_high 0 1] {
+        foreach low [lrange $sorted_low 0 1] {
+          if {[lindex $high 1] eq [lindex $low 1]} {
+            continue
+          }
+          set skew [expr {[lindex $high 0] - [lindex $low 0] - $credit}]
+          if {$skew > [lindex $best 0]} {
+            set best [list $skew [lindex $highest([lindex $high 1]) 1] [lindex $lowest([lindex $low 1]) 1] $node $credit]
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+
 set tile_by_name {}
 foreach tile $tiles {
   dict set tile_by_name [get_full_name $tile] $tile
@@ -140,6 +256,16 @@ foreach clock {clk reg_clk} {
       lappend failures [format "skew %.1f ps over %s ps" $skew $skew_limit]
     }
     puts $channel [format "  limits: insertion %s ps, skew %s ps" $insertion_limit $skew_limit]
+    set common [common_path_skew $clock]
+    if {[lindex $common 0] eq "error"} {
+      lappend failures "common path not traced: [lindex $common 1]"
+    } else {
+      lassign $common common_skew late_pin early_pin shared credit
+      puts $channel [format "  without the derate on the shared tree (reported, not judged): %.1f ps" $common_skew]
+      puts $channel "    latest:   $late_pin"
+      puts $channel "    earliest: $early_pin"
+      puts $channel [format "    shared up to %s, its late less early arrival %.1f ps" $shared $credit]
+    }
   }
 }
 

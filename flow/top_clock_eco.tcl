@@ -9,7 +9,8 @@
 # extraction still read 122.9 ps of skew at SS against 100 ps: the tile branches, balanced within 15 ps
 # at global route, came 22.8 ps apart after extraction (one delay cell more on the south row, from the
 # 15 ps step, and the estimate's error on the long branch wires), and the top's early flops (the B
-# feed's lane 3 skew registers) and late tap (south-east) set the rest. Here the extracted parasitics
+# feed's lane 3 skew registers), the SRAM clock pins (which count as registers there) and the late
+# tap (south-east) set the rest. Here the extracted parasitics
 # are the estimate, and the figure balanced is the one that the flat check judges: the earliest early
 # arrival and the latest late arrival, under the sign-off derates, with each tile's flops counted at
 # its clock pin plus its view's shortest and longest internal clock paths, widened on each side by an
@@ -72,8 +73,8 @@ proc clock_eco::group_of_net {net} {
   return ""
 }
 
-# Elements: each tile, and each leaf driver of the top's flops, with its group, early minimum and late
-# maximum at SS under the SDC's derates.
+# Elements: each tile, each leaf driver of the top's flops and each SRAM clock pin, with its group,
+# early minimum and late maximum at SS under the SDC's derates.
 proc clock_eco::elements {internal_range} {
   global tree_block
   lassign $internal_range internal_min internal_max
@@ -92,14 +93,22 @@ proc clock_eco::elements {internal_range} {
       [expr {[arrival $pin min] + 0.95 * $internal_min - $allowance}] \
       [expr {[arrival $pin max] + 1.05 * $internal_max + $allowance}]]
   }
-  # The tiles' views and the SRAMs count as registers too: the tiles are taken above, and the SRAM pins
-  # are balanced by their own taps and count in no skew.
+  # The tiles' views count as registers too and are taken above. The SRAMs' clock pins with checks
+  # count as registers in the flat measure as well, so each is an element of its own tap.
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {$master eq "gemm_tile" || [string match fake* $master]} {
+    if {$master eq "gemm_tile"} {
       continue
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[string match fake* $master]} {
+      set group [group_of_net $net]
+      if {![string match tap_memory_* $group]} {
+        utl::error FLW 110 "clock ECO: the SRAM clock pin [get_full_name $pin] hangs on no SRAM tap"
+      }
+      dict set elements memory:[get_full_name $pin] [list $group [arrival $pin min] [arrival $pin max]]
+      continue
+    }
     set driver [$net getFirstDriverInst]
     if {$driver eq "NULL"} {
       utl::error FLW 103 "clock ECO: no driver on the clock net of [get_full_name $pin]"
@@ -112,10 +121,7 @@ proc clock_eco::elements {internal_range} {
       dict set elements $name [list $group [expr {min($lowest, $early)}] [expr {max($highest, $late)}]]
     } else {
       set group [group_of_net $net]
-      if {[string match tap_memory_* $group]} {
-        continue
-      }
-      if {$group eq ""} {
+      if {$group eq "" || [string match tap_memory_* $group]} {
         utl::error FLW 104 "clock ECO: the flop [get_full_name $pin] hangs on no register tap"
       }
       dict set elements $name [list $group $early $late]
