@@ -75,12 +75,14 @@ caloundra_gemm_CLOCK_ECO ?= flow/top_clock_eco.tcl
 # than its view's internal clock paths (r19: the latest tile flop came 5.4 ps after its view's longest path).
 export CLOCK_ECO_MAX_LEAF_STEPS ?= 2
 export CLOCK_ECO_TILE_ALLOWANCE_PS ?= 6
+# Of the plans within this much of the least spread, the one with the fewest leaf delay cells is taken.
+export CLOCK_ECO_SPREAD_SLACK_PS ?= 3
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.spef FORCE
 	$(call stamp,$< $(BUILD)/$*/5_route.spef flow/eco.tcl flow/eco_vt_swap.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) \
 	  $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF) \
 	  $(if $($*_CLOCK_ECO),$($*_CLOCK_ECO) flow/top_clock_balance.tcl),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) \
-	  $(ECO_HOLD_MARGIN_PS) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_ECO_MAX_LEAF_STEPS) $(CLOCK_ECO_TILE_ALLOWANCE_PS)))
+	  $(ECO_HOLD_MARGIN_PS) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_ECO_MAX_LEAF_STEPS) $(CLOCK_ECO_TILE_ALLOWANCE_PS) $(CLOCK_ECO_SPREAD_SLACK_PS)))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco
 	$(if $($*_CLOCK_ECO),DESIGN=$* INPUT=$(@D)/5_route.odb SPEF_INPUT=$(@D)/5_route.spef SDC_FUNC=$($*_SDC_FUNC) \

@@ -156,90 +156,161 @@ proc clock_eco::chain_length {group} {
   }
 }
 
-# Early and late delay of one step, from the delay cells already in the tree.
+# Early and late delay of one delay cell in each threshold flavour, measured on the cells already in the
+# tree: each is timed as it stands, and a sample of them is swapped to the slower flavours and back,
+# which changes no connection.
 proc clock_eco::step_delays {} {
   global tree_block
-  set early {}
-  set late {}
+  set cells {}
   foreach inst [$tree_block getInsts] {
-    if {![string match clock_delay_* [$inst getName]]} {
-      continue
+    if {[string match clock_delay_* [$inst getName]]} {
+      lappend cells $inst
     }
-    set input [get_pins [$inst getName]/A]
-    set output [get_pins [$inst getName]/Y]
-    lappend early [expr {[arrival $output min] - [arrival $input min]}]
-    lappend late [expr {[arrival $output max] - [arrival $input max]}]
   }
-  if {[llength $early] == 0} {
+  if {[llength $cells] == 0} {
     utl::error FLW 105 "clock ECO: no delay cell in the tree to measure a step on"
   }
-  return [list [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] \
-    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+  set base_name [[[lindex $cells 0] getMaster] getName]
+  set steps [dict create]
+  foreach tag {SL L R} {
+    set master [[ord::get_db] findMaster [regsub {_[A-Z]+$} $base_name _$tag]]
+    if {$master eq "NULL"} {
+      utl::error FLW 111 "clock ECO: no [regsub {_[A-Z]+$} $base_name _$tag] in the libraries"
+    }
+    set early {}
+    set late {}
+    set sample [expr {$tag eq "SL" ? $cells : [lrange $cells 0 15]}]
+    foreach inst $sample {
+      set original [$inst getMaster]
+      if {$tag ne "SL"} {
+        $inst swapMaster $master
+      }
+      set input [get_pins [$inst getName]/A]
+      set output [get_pins [$inst getName]/Y]
+      lappend early [expr {[arrival $output min] - [arrival $input min]}]
+      lappend late [expr {[arrival $output max] - [arrival $input max]}]
+      if {$tag ne "SL"} {
+        $inst swapMaster $original
+      }
+    }
+    dict set steps $tag [list [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] \
+      [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+  }
+  return $steps
 }
 
-# For a lower bound on the early arrivals, each group takes the shift (in steps, no lower than the
-# removal of all its own cells) that gives the lowest late maximum, with its leaves below the bound
-# raised by steps of their own. Returns the latest late arrival, the group shifts and the leaf steps.
-proc clock_eco::plan_for {elements chains bound step_early step_late max_leaf_steps} {
+# For a lower bound on the early arrivals, each group takes the shift (in delay cells, no lower than the
+# removal of all its own cells), with up to two of the cells left in its chain made one or two
+# flavours slower as a trim, that gives the lowest late maximum; its leaves below the bound are raised
+# by the least delay of one or two delay cells of any flavour. Returns the latest late arrival, the
+# group shifts with their trims and the leaf cells.
+proc clock_eco::leaf_options {steps max_cells} {
+  set options {{0 0 {}}}
+  foreach first {SL L R} {
+    lassign [dict get $steps $first] early late
+    lappend options [list $early $late [list $first]]
+    if {$max_cells >= 2} {
+      foreach second {SL L R} {
+        if {[lsearch {SL L R} $second] < [lsearch {SL L R} $first]} {
+          continue
+        }
+        lassign [dict get $steps $second] early_2 late_2
+        lappend options [list [expr {$early + $early_2}] [expr {$late + $late_2}] [list $first $second]]
+      }
+    }
+  }
+  return [lsort -real -index 0 $options]
+}
+
+proc clock_eco::plan_for {elements chains bound steps max_leaf_steps} {
+  lassign [dict get $steps SL] step_early step_late
+  lassign [dict get $steps L] l_early l_late
+  lassign [dict get $steps R] r_early r_late
+  set options [leaf_options $steps $max_leaf_steps]
   set by_group [dict create]
   dict for {name entry} $elements {
     dict lappend by_group [lindex $entry 0] $name
   }
   set shifts [dict create]
-  set leaf_steps [dict create]
+  set leaf_cells [dict create]
   set highest -1e30
   dict for {group names} $by_group {
     set best ""
     for {set shift [expr {-[dict get $chains $group]}]} {$shift <= 6} {incr shift} {
-      set group_high -1e30
-      set steps [dict create]
-      set feasible 1
-      foreach name $names {
-        lassign [dict get $elements $name] - early late
-        set raise 0
-        set moved [expr {$early + $shift * $step_early}]
-        if {$moved < $bound} {
-          if {![string match leaf:* $name]} {
-            set feasible 0
-            break
-          }
-          set raise [expr {int(ceil(($bound - $moved) / $step_early))}]
-          if {$raise > $max_leaf_steps} {
-            set feasible 0
-            break
-          }
-          dict set steps $name $raise
+      set left [expr {[dict get $chains $group] + $shift}]
+      foreach {slow_l slow_r} {0 0 1 0 0 1 2 0 1 1 0 2} {
+        if {$slow_l + $slow_r > $left} {
+          continue
         }
-        set group_high [expr {max($group_high, $late + ($shift + $raise) * $step_late)}]
-      }
-      if {!$feasible} {
-        continue
-      }
-      # Ties go to the shift with fewer leaf cells.
-      set cost [list $group_high [dict size $steps]]
-      if {$best eq "" || [lindex $cost 0] < [lindex $best 0] - 0.5
-          || ([lindex $cost 0] < [lindex $best 0] + 0.5 && [lindex $cost 1] < [lindex $best 1])} {
-        set best [list {*}$cost $shift $steps]
+        set move_early [expr {$shift * $step_early + $slow_l * ($l_early - $step_early) + $slow_r * ($r_early - $step_early)}]
+        set move_late [expr {$shift * $step_late + $slow_l * ($l_late - $step_late) + $slow_r * ($r_late - $step_late)}]
+        set group_high -1e30
+        set cells [dict create]
+        set feasible 1
+        foreach name $names {
+          lassign [dict get $elements $name] - early late
+          set moved [expr {$early + $move_early}]
+          set raise_late 0
+          if {$moved < $bound} {
+            if {![string match leaf:* $name]} {
+              set feasible 0
+              break
+            }
+            set chosen ""
+            foreach option $options {
+              if {$moved + [lindex $option 0] >= $bound} {
+                set chosen $option
+                break
+              }
+            }
+            if {$chosen eq ""} {
+              set feasible 0
+              break
+            }
+            set raise_late [lindex $chosen 1]
+            dict set cells $name [lindex $chosen 2]
+          }
+          set group_high [expr {max($group_high, $late + $move_late + $raise_late)}]
+        }
+        if {!$feasible} {
+          continue
+        }
+        # Ties go to fewer leaf cells, then to fewer trims.
+        set count [tcl::mathop::+ 0 {*}[lmap value [dict values $cells] {llength $value}]]
+        set cost [list $group_high $count [expr {$slow_l + $slow_r}]]
+        if {$best eq "" || [lindex $cost 0] < [lindex $best 0] - 0.5
+            || ([lindex $cost 0] < [lindex $best 0] + 0.5 && ([lindex $cost 1] < [lindex $best 1]
+                || ([lindex $cost 1] == [lindex $best 1] && [lindex $cost 2] < [lindex $best 2])))} {
+          set best [list {*}$cost [list $shift $slow_l $slow_r] $cells]
+        }
       }
     }
     if {$best eq ""} {
       return ""
     }
-    lassign $best group_high - shift steps
+    lassign $best group_high - - shift cells
     dict set shifts $group $shift
-    set leaf_steps [dict merge $leaf_steps $steps]
+    set leaf_cells [dict merge $leaf_cells $cells]
     set highest [expr {max($highest, $group_high)}]
   }
-  return [list $highest $shifts $leaf_steps]
+  return [list $highest $shifts $leaf_cells]
 }
 
-proc clock_eco::leaf_delay {driver_name} {
+proc clock_eco::flavour_master {tag} {
+  set master [[ord::get_db] findMaster [regsub {_[A-Z]+$} $::env(CLOCK_DELAY_CELL) _$tag]]
+  if {$master eq "NULL"} {
+    utl::error FLW 112 "clock ECO: no delay cell of flavour $tag"
+  }
+  return $master
+}
+
+proc clock_eco::leaf_delay {driver_name tag} {
   global tree_block
   variable leaf_index
   set inst [$tree_block findInst $driver_name]
   set pin [$inst findITerm A]
   set net [$pin getNet]
-  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+  set master [flavour_master $tag]
   lassign [$inst getLocation] x y
   while {[$tree_block findInst clock_eco_leaf_$leaf_index] ne "NULL"
          || [$tree_block findNet clock_eco_leaf_${leaf_index}_net] ne "NULL"} {
@@ -262,7 +333,8 @@ proc clock_eco::plan {report plan_file} {
   set tile_view [lsearch -inline -glob $::env(MACRO_LIBS_SS) *gemm_tile*]
   set internal_range [tile_internal_range $tile_view]
   set elements [elements $internal_range]
-  lassign [step_delays] step_early step_late
+  set steps [step_delays]
+  set step_early [lindex [dict get $steps SL] 0]
   set chains [dict create]
   dict for {name entry} $elements {
     set group [lindex $entry 0]
@@ -272,45 +344,56 @@ proc clock_eco::plan {report plan_file} {
   }
   lassign [spread $elements] lowest highest skew
 
-  # The lower bound runs from the earliest arrival up in half picoseconds; the plan with the least
-  # spread wins, and of equal spreads (within 0.5 ps) the one with fewer leaf cells.
-  set best ""
-  for {set bound $lowest} {$bound <= $lowest + 4 * $step_early} {set bound [expr {$bound + 0.5}]} {
-    set plan [plan_for $elements $chains $bound $step_early $step_late $::env(CLOCK_ECO_MAX_LEAF_STEPS)]
+  # The lower bound runs from the earliest arrival up in half picoseconds. Of the plans whose spread is
+  # within CLOCK_ECO_SPREAD_SLACK_PS of the least, the one with the fewest leaf cells wins, since each
+  # leaf cell moves the clock of its flops and their paths.
+  set plans {}
+  for {set bound $lowest} {$bound <= $lowest + 3 * $step_early} {set bound [expr {$bound + 0.5}]} {
+    set plan [plan_for $elements $chains $bound $steps $::env(CLOCK_ECO_MAX_LEAF_STEPS)]
     if {$plan eq ""} {
       continue
     }
-    lassign $plan planned_high shifts leaf_steps
-    set cells [tcl::mathop::+ 0 {*}[dict values $leaf_steps]]
-    set planned_skew [expr {$planned_high - $bound}]
-    if {$best eq "" || $planned_skew < [lindex $best 0] - 0.5
-        || ($planned_skew < [lindex $best 0] + 0.5 && $cells < [lindex $best 2])} {
-      set best [list $planned_skew $bound $cells $shifts $leaf_steps]
+    lassign $plan planned_high shifts leaf_cells
+    set cells [tcl::mathop::+ 0 {*}[lmap value [dict values $leaf_cells] {llength $value}]]
+    lappend plans [list [expr {$planned_high - $bound}] $bound $cells $shifts $leaf_cells]
+  }
+  set best ""
+  if {[llength $plans] > 0} {
+    set least [lindex [lsort -real -index 0 $plans] 0 0]
+    foreach plan [lsort -integer -index 2 [lsort -real -index 0 $plans]] {
+      if {[lindex $plan 0] <= $least + $::env(CLOCK_ECO_SPREAD_SLACK_PS)} {
+        set best $plan
+        break
+      }
     }
   }
   set channel [open $report w]
   puts $channel "clock ECO plan at SS alone on the extracted parasitics, sign-off derates, tiles by their view's internal paths"
   puts $channel "tile allowance: $::env(CLOCK_ECO_TILE_ALLOWANCE_PS) ps on each side"
-  puts $channel [format "step: early %.1f ps, late %.1f ps (%s)" $step_early $step_late $::env(CLOCK_DELAY_CELL)]
+  dict for {tag figures} $steps {
+    puts $channel [format "delay cell %s: early %.1f ps, late %.1f ps" [[flavour_master $tag] getName] {*}$figures]
+  }
   puts $channel [format "before: earliest early %.1f ps, latest late %.1f ps, spread %.1f ps" $lowest $highest $skew]
   set actions {}
   if {$best eq "" || [lindex $best 0] > $skew - 1.0} {
     puts $channel "no plan narrows the spread by 1 ps or more: the tree is left as it is"
     utl::info FLW 106 [format "clock ECO: spread %.1f ps at SS, no change" $skew]
   } else {
-    lassign $best planned_skew bound cells shifts leaf_steps
+    lassign $best planned_skew bound cells shifts leaf_cells
     puts $channel [format "plan: earliest early %.1f ps, spread %.1f ps, %d leaf delay cells" $bound $planned_skew $cells]
-    dict for {group shift} $shifts {
-      if {$shift != 0} {
-        puts $channel [format "  %-20s %+d delay cells (had %d)" $group $shift [dict get $chains $group]]
-        lappend actions [list group $group $shift]
+    dict for {group change} $shifts {
+      lassign $change shift slow_l slow_r
+      if {$shift != 0 || $slow_l > 0 || $slow_r > 0} {
+        puts $channel [format "  %-20s %+d delay cells (had %d), %d made LVT and %d RVT" $group $shift \
+          [dict get $chains $group] $slow_l $slow_r]
+        lappend actions [list group $group $shift $slow_l $slow_r]
       }
     }
-    dict for {name steps} $leaf_steps {
+    dict for {name tags} $leaf_cells {
       set driver [string range $name 5 end]
       lassign [dict get $elements $name] group early late
-      puts $channel [format "  leaf %-44s of %-16s early %.1f ps: %d delay cells" $driver $group $early $steps]
-      lappend actions [list leaf $driver $steps]
+      puts $channel [format "  leaf %-44s of %-16s early %.1f ps: %s" $driver $group $early $tags]
+      lappend actions [list leaf $driver $tags]
     }
     utl::info FLW 108 [format "clock ECO: spread %.1f ps at SS, planned %.1f ps" $skew $planned_skew]
   }
@@ -320,7 +403,8 @@ proc clock_eco::plan {report plan_file} {
   close $channel
 }
 
-# Applies the plan to the database of the ECO session and returns the number of cells added or removed.
+# Applies the plan to the database of the ECO session and returns the number of cells added, removed or
+# swapped.
 proc clock_eco::apply {plan_file} {
   global tree_block
   set channel [open $plan_file]
@@ -340,29 +424,45 @@ proc clock_eco::apply {plan_file} {
   }
   set edits 0
   foreach action $actions {
-    lassign $action kind name count
-    if {$kind eq "group" && $count < 0} {
-      set removed [remove_delay_in_front $name [expr {-$count}]]
-      if {$removed != -$count} {
-        utl::error FLW 107 "clock ECO: $removed of [expr {-$count}] delay cells removed in front of $name"
+    set kind [lindex $action 0]
+    if {$kind eq "group"} {
+      lassign $action - name count slow_l slow_r
+      if {$count < 0} {
+        set removed [remove_delay_in_front $name [expr {-$count}]]
+        if {$removed != -$count} {
+          utl::error FLW 107 "clock ECO: $removed of [expr {-$count}] delay cells removed in front of $name"
+        }
+      } elseif {$count > 0} {
+        delay_in_front $name $count
       }
-    } elseif {$kind eq "group"} {
-      delay_in_front $name $count
+      incr edits [expr {abs($count)}]
+      # The trims: the cells nearest the tap become the slower flavours.
+      set pin [[$tree_block findInst clock_$name] findITerm A]
+      foreach tag [concat [lrepeat $slow_l L] [lrepeat $slow_r R]] {
+        set driver [[$pin getNet] getFirstDriverInst]
+        if {$driver eq "NULL" || ![string match clock_delay_${name}_* [$driver getName]]} {
+          utl::error FLW 113 "clock ECO: too few delay cells in front of $name for its trims"
+        }
+        $driver swapMaster [flavour_master $tag]
+        incr edits
+        set pin [$driver findITerm A]
+      }
     } elseif {$kind eq "leaf"} {
-      for {set step 0} {$step < $count} {incr step} {
-        leaf_delay $name
+      lassign $action - name tags
+      foreach tag $tags {
+        leaf_delay $name $tag
+        incr edits
       }
     } else {
       utl::error FLW 109 "clock ECO: unknown action '$action' in $plan_file"
     }
-    incr edits [expr {abs($count)}]
   }
   foreach inst [$tree_block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       lappend ::clock_eco_cells [$inst getName]
     }
   }
-  utl::info FLW 99 "clock ECO: $edits delay cells added or removed by $plan_file"
+  utl::info FLW 99 "clock ECO: $edits delay cells added, removed or swapped by $plan_file"
   return $edits
 }
 
