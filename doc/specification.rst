@@ -360,11 +360,24 @@ arrival. The strip branches leave the tree near the array, so that the
 unshared length and its derate stay small against the 100 ps skew limit.
 
 The top's tree spans the whole die, so its buffers are SLVT, and its wires
-are estimated on M5 while it is built. The tree builder puts the tiles on
-a macro tree balanced to the flops inside them, using the clock tree paths
-of the tile's Liberty views. The SRAM clock pins are taken off that tree
-while it is built and hung on the nearest leaf of the register tree, so
-they are clocked with the top's flops around them.
+are estimated on M5 while it is built. It is the project's own
+(``flow/top_clock_tree.tcl``): a trunk of BUFx12f buffers up the channel
+between tile columns 1 and 2, a row buffer for each tile row, and in each
+row a branch buffer in each side channel that drives the clock pins of the
+two tiles beside it. The top's flops hang on register taps beside the row
+buffers (one for each row on the west strip, two below and two above the
+array), under which the tree builder grows a tree; each SRAM clock pin has
+a tap of its own beside the pin, fed from a spine buffer in the middle of
+its strip. Every tile branch and tap is then brought to one arrival with
+delay cells in front of it, three times: on the placement estimate after
+the tree is built, on the global routes' estimate, and in the ECO stage on
+the routed database's extraction (``flow/top_clock_eco.tcl``). The last
+balance judges what the flat check judges, the earliest early and the
+latest late arrival under the sign-off derates, with each tile's flops
+counted at its clock pin plus its view's shortest and longest internal
+clock paths; it may remove delay cells from a branch or tap, make up to two
+of them a slower threshold flavour as a trim, and put delay cells in front
+of the earliest leaf drivers of the top's flops.
 
 ``reg_clk`` is a separate 100 MHz tree for the register port and its port
 registers. It is asynchronous to ``clk``: the request crosses through a

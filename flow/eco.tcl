@@ -219,11 +219,6 @@ if {![design_is_routed -verbose]} {
 global_connect
 check_supply_pins
 
-# DATABASE, DEF AND NETLIST
-write_db $::env(OUTPUT)
-write_def $::env(DEF_OUTPUT)
-write_verilog -remove_cells $physical_cells $::env(NETLIST_OUTPUT)
-
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -232,9 +227,22 @@ foreach scene {ss tt ff} {
   read_spef -corner $scene $::env(SPEF_OUTPUT)
 }
 
-# TIMING AFTER
+# THRESHOLD SWAPS AFTER THE ROUTE
+# Every wire was routed again, so a long net can come out longer than before: in the r21 trial six loads
+# of one BUFx8 went over the slew limit (324.3 ps at FF). The swaps run again on the new extraction; they
+# move no cell and no wire, so the SPEF just written stays valid.
 set channel [open $report a]
 puts $channel "ECO: $added cells added, [dict size $touched] nets rerouted, $violations router violations"
+set_case_analysis 0 [get_ports scan_en]
+set late_swaps [threshold_swaps $channel $::env(SETUP_MARGIN_PS) [expr {2.0 * $::env(ECO_HOLD_MARGIN_PS)}] 3]
+utl::info FLW 114 "threshold swaps after the route: $late_swaps cells one flavour faster"
+
+# DATABASE, DEF AND NETLIST
+write_db $::env(OUTPUT)
+write_def $::env(DEF_OUTPUT)
+write_verilog -remove_cells $physical_cells $::env(NETLIST_OUTPUT)
+
+# TIMING AFTER
 foreach {mode scan_enable} {functional 0 shift-enabled free} {
   if {$scan_enable eq "free"} {
     unset_case_analysis [get_ports scan_en]

@@ -77,12 +77,14 @@ export CLOCK_ECO_MAX_LEAF_STEPS ?= 2
 export CLOCK_ECO_TILE_ALLOWANCE_PS ?= 6
 # Of the plans within this much of the least spread, the one with the fewest leaf delay cells is taken.
 export CLOCK_ECO_SPREAD_SLACK_PS ?= 3
+# Passes of the plan, each on the arrivals that the edits before it left.
+export CLOCK_ECO_PASSES ?= 3
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.spef FORCE
 	$(call stamp,$< $(BUILD)/$*/5_route.spef flow/eco.tcl flow/eco_vt_swap.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) \
 	  $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF) \
 	  $(if $($*_CLOCK_ECO),$($*_CLOCK_ECO) flow/top_clock_balance.tcl),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) \
-	  $(ECO_HOLD_MARGIN_PS) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_ECO_MAX_LEAF_STEPS) $(CLOCK_ECO_TILE_ALLOWANCE_PS) $(CLOCK_ECO_SPREAD_SLACK_PS)))
+	  $(ECO_HOLD_MARGIN_PS) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_ECO_MAX_LEAF_STEPS) $(CLOCK_ECO_TILE_ALLOWANCE_PS) $(CLOCK_ECO_SPREAD_SLACK_PS) $(CLOCK_ECO_PASSES)))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco
 	$(if $($*_CLOCK_ECO),DESIGN=$* INPUT=$(@D)/5_route.odb SPEF_INPUT=$(@D)/5_route.spef SDC_FUNC=$($*_SDC_FUNC) \

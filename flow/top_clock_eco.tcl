@@ -141,17 +141,21 @@ proc clock_eco::spread {elements} {
   return [list $lowest $highest [expr {$highest - $lowest}]]
 }
 
-# Delay cells in front of a group's tap or branch.
-proc clock_eco::chain_length {group} {
+# Delay cells in front of a group's tap or branch, nearest the tap first, each as {early late slvt}: its
+# own early and late delay, and whether it is still of the tree's own flavour and so free for a trim.
+proc clock_eco::chain_cells {group} {
   global tree_block
-  set count 0
+  set cells {}
   set pin [[$tree_block findInst clock_$group] findITerm A]
   while {1} {
     set driver [[$pin getNet] getFirstDriverInst]
     if {$driver eq "NULL" || ![string match clock_delay_${group}_* [$driver getName]]} {
-      return $count
+      return $cells
     }
-    incr count
+    set name [$driver getName]
+    lappend cells [list [expr {[arrival [get_pins $name/Y] min] - [arrival [get_pins $name/A] min]}] \
+      [expr {[arrival [get_pins $name/Y] max] - [arrival [get_pins $name/A] max]}] \
+      [expr {[[$driver getMaster] getName] eq $::env(CLOCK_DELAY_CELL)}]]
     set pin [$driver findITerm A]
   }
 }
@@ -170,7 +174,7 @@ proc clock_eco::step_delays {} {
   if {[llength $cells] == 0} {
     utl::error FLW 105 "clock ECO: no delay cell in the tree to measure a step on"
   }
-  set base_name [[[lindex $cells 0] getMaster] getName]
+  set base_name $::env(CLOCK_DELAY_CELL)
   set steps [dict create]
   foreach tag {SL L R} {
     set master [[ord::get_db] findMaster [regsub {_[A-Z]+$} $base_name _$tag]]
@@ -179,7 +183,16 @@ proc clock_eco::step_delays {} {
     }
     set early {}
     set late {}
-    set sample [expr {$tag eq "SL" ? $cells : [lrange $cells 0 15]}]
+    set own {}
+    foreach inst $cells {
+      if {[[$inst getMaster] getName] eq $base_name} {
+        lappend own $inst
+      }
+    }
+    set sample [expr {$tag eq "SL" ? $own : [lrange $own 0 15]}]
+    if {[llength $sample] == 0} {
+      utl::error FLW 105 "clock ECO: no $base_name left in the tree to measure a step on"
+    }
     foreach inst $sample {
       set original [$inst getMaster]
       if {$tag ne "SL"} {
@@ -236,14 +249,25 @@ proc clock_eco::plan_for {elements chains bound steps max_leaf_steps} {
   set highest -1e30
   dict for {group names} $by_group {
     set best ""
-    for {set shift [expr {-[dict get $chains $group]}]} {$shift <= 6} {incr shift} {
-      set left [expr {[dict get $chains $group] + $shift}]
+    set chain [dict get $chains $group]
+    for {set shift [expr {-[llength $chain]}]} {$shift <= 6} {incr shift} {
+      # A removal takes the cells nearest the tap, at their own measured delays.
+      if {$shift < 0} {
+        set removed [lrange $chain 0 [expr {-$shift - 1}]]
+        set base_early [expr {-[tcl::mathop::+ 0 {*}[lmap cell $removed {lindex $cell 0}]]}]
+        set base_late [expr {-[tcl::mathop::+ 0 {*}[lmap cell $removed {lindex $cell 1}]]}]
+        set left [llength [lsearch -all -index 2 [lrange $chain [expr {-$shift}] end] 1]]
+      } else {
+        set base_early [expr {$shift * $step_early}]
+        set base_late [expr {$shift * $step_late}]
+        set left [expr {$shift + [llength [lsearch -all -index 2 $chain 1]]}]
+      }
       foreach {slow_l slow_r} {0 0 1 0 0 1 2 0 1 1 0 2} {
         if {$slow_l + $slow_r > $left} {
           continue
         }
-        set move_early [expr {$shift * $step_early + $slow_l * ($l_early - $step_early) + $slow_r * ($r_early - $step_early)}]
-        set move_late [expr {$shift * $step_late + $slow_l * ($l_late - $step_late) + $slow_r * ($r_late - $step_late)}]
+        set move_early [expr {$base_early + $slow_l * ($l_early - $step_early) + $slow_r * ($r_early - $step_early)}]
+        set move_late [expr {$base_late + $slow_l * ($l_late - $step_late) + $slow_r * ($r_late - $step_late)}]
         set group_high -1e30
         set cells [dict create]
         set feasible 1
@@ -328,10 +352,10 @@ proc clock_eco::leaf_delay {driver_name tag} {
   $pin connect $new_net
 }
 
-proc clock_eco::plan {report plan_file} {
-  global tree_block
-  set tile_view [lsearch -inline -glob $::env(MACRO_LIBS_SS) *gemm_tile*]
-  set internal_range [tile_internal_range $tile_view]
+# One pass: the elements as they stand, and the plan with the least spread, or of the plans within
+# CLOCK_ECO_SPREAD_SLACK_PS of it the one with the fewest leaf cells. Returns the spread before, the
+# planned spread and the actions, and writes the pass to the report.
+proc clock_eco::plan_pass {channel pass internal_range} {
   set elements [elements $internal_range]
   set steps [step_delays]
   set step_early [lindex [dict get $steps SL] 0]
@@ -339,14 +363,12 @@ proc clock_eco::plan {report plan_file} {
   dict for {name entry} $elements {
     set group [lindex $entry 0]
     if {![dict exists $chains $group]} {
-      dict set chains $group [chain_length $group]
+      dict set chains $group [chain_cells $group]
     }
   }
   lassign [spread $elements] lowest highest skew
 
-  # The lower bound runs from the earliest arrival up in half picoseconds. Of the plans whose spread is
-  # within CLOCK_ECO_SPREAD_SLACK_PS of the least, the one with the fewest leaf cells wins, since each
-  # leaf cell moves the clock of its flops and their paths.
+  # The lower bound runs from the earliest arrival up in half picoseconds.
   set plans {}
   for {set bound $lowest} {$bound <= $lowest + 3 * $step_early} {set bound [expr {$bound + 0.5}]} {
     set plan [plan_for $elements $chains $bound $steps $::env(CLOCK_ECO_MAX_LEAF_STEPS)]
@@ -367,44 +389,120 @@ proc clock_eco::plan {report plan_file} {
       }
     }
   }
-  set channel [open $report w]
-  puts $channel "clock ECO plan at SS alone on the extracted parasitics, sign-off derates, tiles by their view's internal paths"
-  puts $channel "tile allowance: $::env(CLOCK_ECO_TILE_ALLOWANCE_PS) ps on each side"
+  puts $channel ""
+  puts $channel "pass $pass"
   dict for {tag figures} $steps {
-    puts $channel [format "delay cell %s: early %.1f ps, late %.1f ps" [[flavour_master $tag] getName] {*}$figures]
+    puts $channel [format "  delay cell %s: early %.1f ps, late %.1f ps" [[flavour_master $tag] getName] {*}$figures]
   }
-  puts $channel [format "before: earliest early %.1f ps, latest late %.1f ps, spread %.1f ps" $lowest $highest $skew]
+  puts $channel [format "  as it stands: earliest early %.1f ps, latest late %.1f ps, spread %.1f ps" $lowest $highest $skew]
   set actions {}
   if {$best eq "" || [lindex $best 0] > $skew - 1.0} {
-    puts $channel "no plan narrows the spread by 1 ps or more: the tree is left as it is"
-    utl::info FLW 106 [format "clock ECO: spread %.1f ps at SS, no change" $skew]
-  } else {
-    lassign $best planned_skew bound cells shifts leaf_cells
-    puts $channel [format "plan: earliest early %.1f ps, spread %.1f ps, %d leaf delay cells" $bound $planned_skew $cells]
-    dict for {group change} $shifts {
-      lassign $change shift slow_l slow_r
-      if {$shift != 0 || $slow_l > 0 || $slow_r > 0} {
-        puts $channel [format "  %-20s %+d delay cells (had %d), %d made LVT and %d RVT" $group $shift \
-          [dict get $chains $group] $slow_l $slow_r]
-        lappend actions [list group $group $shift $slow_l $slow_r]
-      }
-    }
-    dict for {name tags} $leaf_cells {
-      set driver [string range $name 5 end]
-      lassign [dict get $elements $name] group early late
-      puts $channel [format "  leaf %-44s of %-16s early %.1f ps: %s" $driver $group $early $tags]
-      lappend actions [list leaf $driver $tags]
-    }
-    utl::info FLW 108 [format "clock ECO: spread %.1f ps at SS, planned %.1f ps" $skew $planned_skew]
+    puts $channel "  no plan narrows the spread by 1 ps or more"
+    return [list $skew $skew {}]
   }
+  lassign $best planned_skew bound cells shifts leaf_cells
+  puts $channel [format "  plan: earliest early %.1f ps, spread %.1f ps, %d leaf delay cells" $bound $planned_skew $cells]
+  dict for {group change} $shifts {
+    lassign $change shift slow_l slow_r
+    if {$shift != 0 || $slow_l > 0 || $slow_r > 0} {
+      puts $channel [format "    %-20s %+d delay cells (had %d), %d made LVT and %d RVT" $group $shift \
+        [llength [dict get $chains $group]] $slow_l $slow_r]
+      lappend actions [list group $group $shift $slow_l $slow_r]
+    }
+  }
+  dict for {name tags} $leaf_cells {
+    set driver [string range $name 5 end]
+    lassign [dict get $elements $name] group early late
+    puts $channel [format "    leaf %-44s of %-16s early %.1f ps: %s" $driver $group $early $tags]
+    lappend actions [list leaf $driver $tags]
+  }
+  return [list $skew $planned_skew $actions]
+}
+
+# The plan run: passes on the plan run's own copy of the database, each planned on the arrivals that
+# the edits before it left, since a removed or added cell also changes the load on the stage before it
+# (in r21's trial the first plan missed by up to 13 ps at a leaf). The actions of every pass are written
+# in order, and the ECO session repeats them on the routed database.
+proc clock_eco::plan {report plan_file} {
+  set tile_view [lsearch -inline -glob $::env(MACRO_LIBS_SS) *gemm_tile*]
+  set internal_range [tile_internal_range $tile_view]
+  set channel [open $report w]
+  puts $channel "clock ECO plan at SS alone on the extracted parasitics, sign-off derates, tiles by their view's internal paths"
+  puts $channel "tile allowance: $::env(CLOCK_ECO_TILE_ALLOWANCE_PS) ps on each side; at most $::env(CLOCK_ECO_PASSES) passes"
+  set all_actions {}
+  set first ""
+  for {set pass 1} {$pass <= $::env(CLOCK_ECO_PASSES)} {incr pass} {
+    lassign [plan_pass $channel $pass $internal_range] skew planned actions
+    if {$first eq ""} {
+      set first $skew
+    }
+    if {[llength $actions] == 0} {
+      break
+    }
+    apply_actions $actions 0
+    lappend all_actions {*}$actions
+  }
+  set elements [elements $internal_range]
+  lassign [spread $elements] lowest highest skew
+  puts $channel ""
+  puts $channel [format "after %d actions, in this run (new short nets without parasitics): earliest early %.1f ps, latest late %.1f ps, spread %.1f ps" \
+    [llength $all_actions] $lowest $highest $skew]
   close $channel
+  utl::info FLW 108 [format "clock ECO: spread %.1f ps at SS, %.1f ps after %d actions in the plan run" \
+    $first $skew [llength $all_actions]]
   set channel [open $plan_file w]
-  puts $channel [join $actions \n]
+  puts $channel [join $all_actions \n]
   close $channel
 }
 
-# Applies the plan to the database of the ECO session and returns the number of cells added, removed or
+# Carries out actions on the database in memory and returns the number of cells added, removed or
 # swapped.
+proc clock_eco::apply_actions {actions announce} {
+  global tree_block
+  set edits 0
+  foreach action $actions {
+    set kind [lindex $action 0]
+    if {$kind eq "group"} {
+      lassign $action - name count slow_l slow_r
+      if {$count < 0} {
+        set removed [remove_delay_in_front $name [expr {-$count}]]
+        if {$removed != -$count} {
+          utl::error FLW 107 "clock ECO: $removed of [expr {-$count}] delay cells removed in front of $name"
+        }
+      } elseif {$count > 0} {
+        delay_in_front $name $count
+      }
+      incr edits [expr {abs($count)}]
+      # The trims: the cells nearest the tap that are still of the tree's own flavour become slower.
+      set pin [[$tree_block findInst clock_$name] findITerm A]
+      foreach tag [concat [lrepeat $slow_l L] [lrepeat $slow_r R]] {
+        while {1} {
+          set driver [[$pin getNet] getFirstDriverInst]
+          if {$driver eq "NULL" || ![string match clock_delay_${name}_* [$driver getName]]} {
+            utl::error FLW 113 "clock ECO: too few delay cells in front of $name for its trims"
+          }
+          set pin [$driver findITerm A]
+          if {[[$driver getMaster] getName] eq $::env(CLOCK_DELAY_CELL)} {
+            break
+          }
+        }
+        $driver swapMaster [flavour_master $tag]
+        incr edits
+      }
+    } elseif {$kind eq "leaf"} {
+      lassign $action - name tags
+      foreach tag $tags {
+        leaf_delay $name $tag
+        incr edits
+      }
+    } else {
+      utl::error FLW 109 "clock ECO: unknown action '$action'"
+    }
+  }
+  return $edits
+}
+
+# Applies the plan file in the ECO session and returns the number of cells added, removed or swapped.
 proc clock_eco::apply {plan_file} {
   global tree_block
   set channel [open $plan_file]
@@ -422,41 +520,7 @@ proc clock_eco::apply {plan_file} {
   foreach inst [$tree_block getInsts] {
     dict set before [$inst getName] 1
   }
-  set edits 0
-  foreach action $actions {
-    set kind [lindex $action 0]
-    if {$kind eq "group"} {
-      lassign $action - name count slow_l slow_r
-      if {$count < 0} {
-        set removed [remove_delay_in_front $name [expr {-$count}]]
-        if {$removed != -$count} {
-          utl::error FLW 107 "clock ECO: $removed of [expr {-$count}] delay cells removed in front of $name"
-        }
-      } elseif {$count > 0} {
-        delay_in_front $name $count
-      }
-      incr edits [expr {abs($count)}]
-      # The trims: the cells nearest the tap become the slower flavours.
-      set pin [[$tree_block findInst clock_$name] findITerm A]
-      foreach tag [concat [lrepeat $slow_l L] [lrepeat $slow_r R]] {
-        set driver [[$pin getNet] getFirstDriverInst]
-        if {$driver eq "NULL" || ![string match clock_delay_${name}_* [$driver getName]]} {
-          utl::error FLW 113 "clock ECO: too few delay cells in front of $name for its trims"
-        }
-        $driver swapMaster [flavour_master $tag]
-        incr edits
-        set pin [$driver findITerm A]
-      }
-    } elseif {$kind eq "leaf"} {
-      lassign $action - name tags
-      foreach tag $tags {
-        leaf_delay $name $tag
-        incr edits
-      }
-    } else {
-      utl::error FLW 109 "clock ECO: unknown action '$action' in $plan_file"
-    }
-  }
+  set edits [apply_actions $actions 1]
   foreach inst [$tree_block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       lappend ::clock_eco_cells [$inst getName]
