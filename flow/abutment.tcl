@@ -44,6 +44,14 @@ set output $::env(OUTPUT_DIR)/$corner
 # ABSTRACT
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $::env(TOP_LEF)
+# The flat pair's netlists name the kit's cells and the SRAMs, which OpenROAD links by their LEF.
+if {$view eq "flat"} {
+  foreach tag {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_lef $platform/lef/fakeregfile_64x64.lef
+}
 set master [[ord::get_db] findMaster caloundra_gemm]
 if {$master eq "NULL"} {
   fail "$::env(TOP_LEF) holds no macro caloundra_gemm"

@@ -118,6 +118,11 @@ if {!$::eco_routing_started} {
   remove_fillers
   global_route -start_incremental
 }
+# Every wire is routed again below, and a long net can come out longer than it was: in r21's trials one
+# BUFx8 with 53 loads went from 308.4 ps to 324.3 and 341.8 ps at FF, over the 320 ps limit, where no
+# threshold swap could mend it. Pins within ECO_SLEW_MARGIN_PCT of their slew limit on the routed
+# parasitics are repaired here, while their drivers can still be resized or buffered.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
 repair_timing -hold -hold_margin $margin -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 
 # Where repair gives up (RSZ-0064), a delay cell goes in front of each endpoint that still misses.

@@ -66,6 +66,8 @@ $(BUILD)/%/5_route.def $(BUILD)/%/5_route.spef $(BUILD)/%/5_route.v: $(BUILD)/%/
 # kept). Where no endpoint then misses hold at any corner it routes nothing. Otherwise it repairs hold with
 # a margin, puts delay cells where repair gives up, and routes again.
 export ECO_HOLD_MARGIN_PS ?= 10
+# Where the ECO routes again, pins within this share of their slew limit are repaired first.
+export ECO_SLEW_MARGIN_PCT ?= 15
 
 # The top's own clock tree is balanced once more in the ECO stage, on the extracted parasitics, before
 # the swaps and hold repair (flow/top_clock_eco.tcl).
@@ -84,7 +86,7 @@ $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.spef FORCE
 	$(call stamp,$< $(BUILD)/$*/5_route.spef flow/eco.tcl flow/eco_vt_swap.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) \
 	  $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF) \
 	  $(if $($*_CLOCK_ECO),$($*_CLOCK_ECO) flow/top_clock_balance.tcl),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) \
-	  $(ECO_HOLD_MARGIN_PS) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_ECO_MAX_LEAF_STEPS) $(CLOCK_ECO_TILE_ALLOWANCE_PS) $(CLOCK_ECO_SPREAD_SLACK_PS) $(CLOCK_ECO_PASSES)))
+	  $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_ECO_MAX_LEAF_STEPS) $(CLOCK_ECO_TILE_ALLOWANCE_PS) $(CLOCK_ECO_SPREAD_SLACK_PS) $(CLOCK_ECO_PASSES)))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco
 	$(if $($*_CLOCK_ECO),DESIGN=$* INPUT=$(@D)/5_route.odb SPEF_INPUT=$(@D)/5_route.spef SDC_FUNC=$($*_SDC_FUNC) \

@@ -249,8 +249,11 @@ proc clock_eco::plan_for {elements chains bound steps max_leaf_steps} {
   set highest -1e30
   dict for {group names} $by_group {
     set best ""
+    # The cell farthest from the tap stays: it is the load of the long net from the trunk, whose
+    # parasitics this run would otherwise lose (in r21's trial B the tiles came 20 ps later than the
+    # plan run read, after every branch had lost its last cell).
     set chain [dict get $chains $group]
-    for {set shift [expr {-[llength $chain]}]} {$shift <= 6} {incr shift} {
+    for {set shift [expr {-max(0, [llength $chain] - 1)}]} {$shift <= 6} {incr shift} {
       # A removal takes the cells nearest the tap, at their own measured delays.
       if {$shift < 0} {
         set removed [lrange $chain 0 [expr {-$shift - 1}]]
