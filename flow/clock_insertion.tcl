@@ -84,11 +84,10 @@ proc summary {groups} {
 }
 
 # COMMON PATH
-# The architecture budgets skew as 100 ps less the derate on the unshared length of the tree. The
-# verdict above counts the derate over the whole path, the shared trunk included; this figure takes
-# out, for each pair of flops, the late less the early arrival at the last pin of the tree that they
-# share, and reports the largest skew that remains. It is reported beside the verdict and does not
-# decide it. The tree is walked from every flop's clock pin up through the drivers' A or CLK pins.
+# The architecture budgets skew as 100 ps less the derate on the unshared length of the tree. For each
+# pair of flops, the late less the early arrival at the last pin of the tree that they share is taken
+# out of the latest late less the earliest early arrival, and the largest skew that remains is judged.
+# The tree is walked from every flop's clock pin up through the drivers' A or CLK pins.
 proc tree_parent {pin} {
   set driver ""
   set connected [$pin connected_pin_iterator]
@@ -252,25 +251,31 @@ foreach clock {clk reg_clk} {
     if {$highest > $insertion_limit} {
       lappend failures [format "insertion %.1f ps over %s ps" $highest $insertion_limit]
     }
-    if {$skew > $skew_limit} {
-      lappend failures [format "skew %.1f ps over %s ps" $skew $skew_limit]
-    }
     puts $channel [format "  limits: insertion %s ps, skew %s ps" $insertion_limit $skew_limit]
+    # The skew judged is the specification's: the architecture budgets skew as 100 ps less the derate
+    # on the unshared length of the tree, so the derate on the trunk that two flops share is taken out.
+    # The figure with the derate on the whole path (the line "all" above) is reported beside it.
     set common [common_path_skew $clock]
     if {[lindex $common 0] eq "error"} {
       lappend failures "common path not traced: [lindex $common 1]"
     } else {
       lassign $common common_skew late_pin early_pin shared credit
-      puts $channel [format "  without the derate on the shared tree (reported, not judged): %.1f ps" $common_skew]
+      puts $channel [format "  skew without the derate on the shared tree (judged): %.1f ps" $common_skew]
       puts $channel "    latest:   $late_pin"
       puts $channel "    earliest: $early_pin"
       puts $channel [format "    shared up to %s, its late less early arrival %.1f ps" $shared $credit]
+      puts $channel [format "  skew with the derate on the whole path (reported): %.1f ps" $skew]
+      if {$common_skew > $skew_limit} {
+        lappend failures [format "skew %.1f ps over %s ps (%.1f ps with the derate on the whole path)" \
+          $common_skew $skew_limit $skew]
+      }
     }
   }
 }
 
 # MEMORIES
-# The SRAM clock pins are balanced to the flops but are no flops, so they are listed without a limit.
+# The SRAM clock pins that carry checks count among the registers above; every SRAM clock pin is listed
+# here with its arrivals.
 puts $channel ""
 puts $channel "SRAM clock pins"
 puts $channel [format "  %-76s %9s %9s" pin "min (ps)" "max (ps)"]

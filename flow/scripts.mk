@@ -134,7 +134,8 @@ clock-insertion:
 	$(call run_corners,$(SCRIPT_CORNERS),$(clock_run))
 	@$(call corner_verdict,clock_insertion,$(CLOCK_INSERTION),$(SCRIPTS)/clock_insertion.rpt)
 
-# An insertion limit of 1 ps must fail at SS, and a run without the tile's SPEF must stop.
+# An insertion limit of 1 ps and a skew limit of 10 ps must fail at SS, and a run without the tile's SPEF
+# must stop.
 CLOCK_SELFTEST = $(SCRIPTS)/selftest/clock_insertion
 
 clock-insertion-selftest:
@@ -145,12 +146,14 @@ clock-insertion-selftest:
 	  $(STA) -no_splash -threads 1 -exit flow/clock_insertion.tcl > $(CLOCK_SELFTEST)/missing.log 2>&1; then \
 	  echo "selftest: clock insertion ran without the tile's SPEF"; exit 1; fi
 	grep '^clock_insertion ss: FAIL TILE_SPEF: .*missing.spef does not exist' $(CLOCK_SELFTEST)/missing.log
-	env $(flat_environment) INSERTION_LIMIT_PS=1 OUTPUT_DIR=$(CLOCK_SELFTEST) CORNER=ss \
+	env $(flat_environment) INSERTION_LIMIT_PS=1 SKEW_LIMIT_PS=10 OUTPUT_DIR=$(CLOCK_SELFTEST) CORNER=ss \
 	  $(STA) -no_splash -threads 1 -exit flow/clock_insertion.tcl > $(CLOCK_SELFTEST)/ss.log 2>&1
 	tail -n 1 $(CLOCK_SELFTEST)/ss.rpt
 	tail -n 1 $(CLOCK_SELFTEST)/ss.rpt | grep -q '^clock_insertion ss: FAIL.*insertion [0-9.]* ps over 1 ps' \
 	  || { echo "selftest: clock insertion passed an insertion limit of 1 ps"; exit 1; }
-	echo "selftest: clock insertion caught the missing SPEF and a limit below the insertion"
+	tail -n 1 $(CLOCK_SELFTEST)/ss.rpt | grep -q 'skew [0-9.]* ps over 10 ps' \
+	  || { echo "selftest: clock insertion passed a skew limit of 10 ps"; exit 1; }
+	echo "selftest: clock insertion caught the missing SPEF, a limit below the insertion and one below the skew"
 
 # ABUTMENT
 ABUTMENT = $(SCRIPTS)/abutment
