@@ -3,7 +3,10 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 
 # VIEW is "model" (default): each macro is the top's Liberty view; or "flat": each macro is the top's
 # routed netlist with its extracted parasitics, and its sixteen tiles theirs, so that the link is
-# timed through both macros' own clock trees.
+# timed through both macros' own clock trees. make abutment runs the model only. The flat run is not
+# usable yet: OpenSTA keeps one parasitic network for a net that crosses hierarchy, on the pair's own
+# net, so every net at a macro port (2,142 drivers on r19's pair, the link wires among them) reads
+# none, and the run stops there. A pair-level SPEF that joins each macro's port nets is the fix.
 set view [expr {[info exists ::env(VIEW)] && $::env(VIEW) ne "" ? $::env(VIEW) : "model"}]
 
 proc fail {message} {
@@ -41,100 +44,97 @@ foreach file [list $::env(TOP_LEF) $::env(TOP_LIB)] {
 file mkdir $::env(OUTPUT_DIR)
 set output $::env(OUTPUT_DIR)/$corner
 
-# ABSTRACT
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $::env(TOP_LEF)
-# The flat pair's netlists name the kit's cells and the SRAMs, which OpenROAD links by their LEF.
-if {$view eq "flat"} {
-  foreach tag {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+# The pins are checked on the LEF in the views run, which needs OpenROAD's database; the flat run is
+# OpenSTA alone (sta), which keeps the netlists' hierarchy for each tile's SPEF.
+if {$view eq "model"} {
+  # ABSTRACT
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $::env(TOP_LEF)
+  set master [[ord::get_db] findMaster caloundra_gemm]
+  if {$master eq "NULL"} {
+    fail "$::env(TOP_LEF) holds no macro caloundra_gemm"
   }
-  read_lef $platform/lef/fakeram_256x128.lef
-  read_lef $platform/lef/fakeregfile_64x64.lef
-}
-set master [[ord::get_db] findMaster caloundra_gemm]
-if {$master eq "NULL"} {
-  fail "$::env(TOP_LEF) holds no macro caloundra_gemm"
-}
-set width [$master getWidth]
-set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [$master getWidth]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Shapes of a pin as {layer low high edge}, with low and high along the edge in micrometres and edge
-# one of west, east or inside.
-proc pin_shapes {mterm} {
-  set shapes {}
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      set layer [$box getTechLayer]
-      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-        continue
+  # Shapes of a pin as {layer low high edge}, with low and high along the edge in micrometres and edge
+  # one of west, east or inside.
+  proc pin_shapes {mterm} {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set edge inside
+        if {[$box xMin] == 0} {
+          set edge west
+        } elseif {[$box xMax] == $::width} {
+          set edge east
+        }
+        lappend shapes [list [$layer getName] [format %.3f [expr {double([$box yMin]) / $::unit}]] \
+          [format %.3f [expr {double([$box yMax]) / $::unit}]] $edge]
       }
-      set edge inside
-      if {[$box xMin] == 0} {
-        set edge west
-      } elseif {[$box xMax] == $::width} {
-        set edge east
-      }
-      lappend shapes [list [$layer getName] [format %.3f [expr {double([$box yMin]) / $::unit}]] \
-        [format %.3f [expr {double([$box yMax]) / $::unit}]] $edge]
+    }
+    return [lsort $shapes]
+  }
+
+  # PINS
+  # Placed side by side, the east macro's link_in_X meets the west macro's link_out_X only if both
+  # pins have the same shapes along the shared edge.
+  set inputs {}
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    if {[regexp {^link_in_(.*)$} $name -> signal]} {
+      dict set inputs $signal $mterm
+    } elseif {[regexp {^link_out_(.*)$} $name -> signal]} {
+      dict set outputs $signal $mterm
     }
   }
-  return [lsort $shapes]
-}
 
-# PINS
-# Placed side by side, the east macro's link_in_X meets the west macro's link_out_X only if both
-# pins have the same shapes along the shared edge.
-set inputs {}
-set outputs {}
-foreach mterm [$master getMTerms] {
-  set name [$mterm getName]
-  if {[regexp {^link_in_(.*)$} $name -> signal]} {
-    dict set inputs $signal $mterm
-  } elseif {[regexp {^link_out_(.*)$} $name -> signal]} {
-    dict set outputs $signal $mterm
-  }
-}
-
-set failures {}
-set channel [open $output.rpt w]
-if {$view eq "flat"} {
-  puts $channel "abutment at $corner, flat: caloundra_gemm from $::env(TOP_LEF), $::env(TOP_NETLIST) and $::env(TOP_SPEF), tiles from $::env(TILE_NETLIST) and $::env(TILE_SPEF)"
-} else {
+  set failures {}
+  set channel [open $output.rpt w]
   puts $channel "abutment at $corner: caloundra_gemm from $::env(TOP_LEF) and $::env(TOP_LIB)"
-}
-puts $channel [format "macro width %.3f um, %d link inputs, %d link outputs" \
-  [expr {double($width) / $unit}] [dict size $inputs] [dict size $outputs]]
+  puts $channel [format "macro width %.3f um, %d link inputs, %d link outputs" \
+    [expr {double($width) / $unit}] [dict size $inputs] [dict size $outputs]]
 
-set mismatched {}
-if {[dict size $inputs] == 0} {
-  lappend failures "no link_in pins"
-}
-foreach signal [lsort -dictionary [lsort -unique [concat [dict keys $inputs] [dict keys $outputs]]]] {
-  if {![dict exists $inputs $signal] || ![dict exists $outputs $signal]} {
-    lappend mismatched "$signal has no partner"
-    continue
+  set mismatched {}
+  if {[dict size $inputs] == 0} {
+    lappend failures "no link_in pins"
   }
-  set west [pin_shapes [dict get $inputs $signal]]
-  set east [pin_shapes [dict get $outputs $signal]]
-  set west_edge [lsort -unique [lmap shape $west {lindex $shape 3}]]
-  set east_edge [lsort -unique [lmap shape $east {lindex $shape 3}]]
-  if {$west_edge ne "west" || $east_edge ne "east"} {
-    lappend mismatched "link_in_$signal on $west_edge, link_out_$signal on $east_edge"
-    continue
+  foreach signal [lsort -dictionary [lsort -unique [concat [dict keys $inputs] [dict keys $outputs]]]] {
+    if {![dict exists $inputs $signal] || ![dict exists $outputs $signal]} {
+      lappend mismatched "$signal has no partner"
+      continue
+    }
+    set west [pin_shapes [dict get $inputs $signal]]
+    set east [pin_shapes [dict get $outputs $signal]]
+    set west_edge [lsort -unique [lmap shape $west {lindex $shape 3}]]
+    set east_edge [lsort -unique [lmap shape $east {lindex $shape 3}]]
+    if {$west_edge ne "west" || $east_edge ne "east"} {
+      lappend mismatched "link_in_$signal on $west_edge, link_out_$signal on $east_edge"
+      continue
+    }
+    set west_tracks [lmap shape $west {lrange $shape 0 2}]
+    set east_tracks [lmap shape $east {lrange $shape 0 2}]
+    if {$west_tracks ne $east_tracks} {
+      lappend mismatched "link_in_$signal at {$west_tracks}, link_out_$signal at {$east_tracks}"
+    }
   }
-  set west_tracks [lmap shape $west {lrange $shape 0 2}]
-  set east_tracks [lmap shape $east {lrange $shape 0 2}]
-  if {$west_tracks ne $east_tracks} {
-    lappend mismatched "link_in_$signal at {$west_tracks}, link_out_$signal at {$east_tracks}"
+  puts $channel "pins that do not meet across the edge: [llength $mismatched]"
+  foreach item [lrange $mismatched 0 19] {
+    puts $channel "  $item"
   }
-}
-puts $channel "pins that do not meet across the edge: [llength $mismatched]"
-foreach item [lrange $mismatched 0 19] {
-  puts $channel "  $item"
-}
-if {[llength $mismatched] > 0} {
-  lappend failures "link pins that do not meet: [llength $mismatched], first: [lindex $mismatched 0]"
+  if {[llength $mismatched] > 0} {
+    lappend failures "link pins that do not meet: [llength $mismatched], first: [lindex $mismatched 0]"
+  }
+} else {
+  set failures {}
+  set channel [open $output.rpt w]
+  puts $channel "abutment at $corner, flat: caloundra_gemm from $::env(TOP_NETLIST) and $::env(TOP_SPEF), tiles from $::env(TILE_NETLIST) and $::env(TILE_SPEF)"
+  puts $channel "link pins' shapes: checked on the LEF in the views run"
 }
 
 # PAIR OF MACROS
@@ -276,6 +276,9 @@ if {$view eq "flat"} {
     }
     $connected finish
   }
+  set listing [open $output.unannotated w]
+  puts $listing [join $unannotated \n]
+  close $listing
   if {[llength $unannotated] > 0} {
     fail "[llength $unannotated] loaded drivers without parasitics in the pair, first: [lindex $unannotated 0]"
   }

@@ -160,33 +160,14 @@ ABUTMENT = $(SCRIPTS)/abutment
 abutment_run = CORNER=$$0 TOP_LIB=$${TOP_VIEWS}_$$0.lib \
   $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/abutment.tcl > $$OUTPUT_DIR/$$0.log 2>&1
 
-# The pair is timed twice: by the top's hand-off views, and flat, from both macros' routed netlists
-# and extractions with their 32 tiles'. A flat run holds about 12 GB, so they run one at a time.
-ABUTMENT_FLAT_JOBS ?= 1
-abutment_flat_run = CORNER=$$0 TOP_LIB=$${TOP_VIEWS}_$$0.lib VIEW=flat \
-  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/abutment.tcl > $$OUTPUT_DIR/$$0.log 2>&1
-
 .PHONY: abutment abutment-selftest
 abutment:
-	$(call write_netlists,abutment)
 	rm -rf $(ABUTMENT) $(SCRIPTS)/abutment.rpt
-	mkdir -p $(ABUTMENT)/flat
+	mkdir -p $(ABUTMENT)
 	export TOP_VIEWS=$(TOP_MODEL_VIEWS) TOP_LEF=$(TOP_MODEL_VIEWS).lef MEMORY_LIBS="$(script_memory_libs)" \
 	  SDC=$(SCRIPT_SDC) OUTPUT_DIR=$(ABUTMENT); \
 	$(call run_corners,$(SCRIPT_CORNERS),$(abutment_run))
-	export $(flat_environment) TOP_VIEWS=$(TOP_MODEL_VIEWS) TOP_LEF=$(TOP_MODEL_VIEWS).lef OUTPUT_DIR=$(ABUTMENT)/flat; \
-	printf '%s\n' $(SCRIPT_CORNERS) | xargs -P $(ABUTMENT_FLAT_JOBS) -L 1 sh -c '$(abutment_flat_run)' || true
-	@$(call corner_verdict,abutment,$(ABUTMENT),$(ABUTMENT)/views.rpt) || true
-	@$(call corner_verdict,abutment,$(ABUTMENT)/flat,$(ABUTMENT)/flat.rpt) || true
-	@{ echo "TWO MACROS BY THEIR HAND-OFF VIEWS"; cat $(ABUTMENT)/views.rpt; echo; \
-	  echo "TWO MACROS FLAT"; cat $(ABUTMENT)/flat.rpt; echo; \
-	  if tail -n 1 $(ABUTMENT)/views.rpt | grep -q ': PASS$$' && tail -n 1 $(ABUTMENT)/flat.rpt | grep -q ': PASS$$'; then \
-	    echo "abutment: PASS"; \
-	  else \
-	    echo "abutment: FAIL views: $$(tail -n 1 $(ABUTMENT)/views.rpt | sed 's/^abutment: //'); flat: $$(tail -n 1 $(ABUTMENT)/flat.rpt | sed 's/^abutment: //')"; \
-	  fi; } > $(SCRIPTS)/abutment.rpt
-	@echo; tail -n 1 $(SCRIPTS)/abutment.rpt
-	@tail -n 1 $(SCRIPTS)/abutment.rpt | grep -q ': PASS$$'
+	@$(call corner_verdict,abutment,$(ABUTMENT),$(SCRIPTS)/abutment.rpt)
 
 # A run without the top's LEF must stop, and one on a copy of the LEF with link_out_valid moved to
 # M2 must fail the pin check.
@@ -200,11 +181,6 @@ abutment-selftest:
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/abutment.tcl > $(ABUTMENT_SELFTEST)/missing.log 2>&1; then \
 	  echo "selftest: abutment ran without the top's LEF"; exit 1; fi
 	grep "^abutment ss: FAIL .*missing.lef does not exist, so the top's views are not built yet" $(ABUTMENT_SELFTEST)/missing.log
-	if $(flat_environment) TILE_SPEF=$(ABUTMENT_SELFTEST)/missing.spef VIEW=flat CORNER=ss TOP_LEF=$(TOP_MODEL_VIEWS).lef \
-	  TOP_LIB=$(TOP_MODEL_VIEWS)_ss.lib OUTPUT_DIR=$(ABUTMENT_SELFTEST)/flat \
-	  $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/abutment.tcl > $(ABUTMENT_SELFTEST)/flat.log 2>&1; then \
-	  echo "selftest: the flat pair ran without the tile's SPEF"; exit 1; fi
-	grep "^abutment ss: FAIL .*missing.spef does not exist" $(ABUTMENT_SELFTEST)/flat.log
 	[ -f $(TOP_MODEL_VIEWS).lef ] || { echo "selftest: FAIL $(TOP_MODEL_VIEWS).lef does not exist"; exit 1; }
 	sed '/^ *PIN link_out_valid$$/,/^ *END link_out_valid$$/ s/LAYER M[0-9]* /LAYER M2 /' $(TOP_MODEL_VIEWS).lef \
 	  > $(ABUTMENT_SELFTEST)/moved.lef
@@ -215,4 +191,4 @@ abutment-selftest:
 	tail -n 1 $(ABUTMENT_SELFTEST)/ss.rpt
 	tail -n 1 $(ABUTMENT_SELFTEST)/ss.rpt | grep -q '^abutment ss: FAIL.*link pins that do not meet: 1, first: link_in_valid' \
 	  || { echo "selftest: abutment passed a moved link pin"; exit 1; }
-	echo "selftest: abutment caught the missing LEF, the flat pair's missing SPEF and a link pin on the wrong layer"
+	echo "selftest: abutment caught the missing LEF and a link pin on the wrong layer"

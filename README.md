@@ -52,10 +52,24 @@ whole sign-offs and the project's checks:
 
 Release 1.0 is not named: it needs one `make signoff` from a clean checkout
 with both levels signed off and every project check passing, and the flat
-skew at SS is still open. No script that builds the design has changed
-since `b48777e` (`2d1659d` changes only how `make signoff` collects its
-verdicts), so a rebuild at the current commit should repeat r19, but that
-has not been run.
+skew at SS is still open.
+
+r20 ([runs/r20_release_start.rst](runs/r20_release_start.rst)) started that
+`make signoff` at `0370b4c`; the tile signed off again (SIGNOFF PASS, 26
+checks, figures equal to r19's), and the run was stopped at the top's route
+stage to give the machine to r21. r21
+([runs/r21_clock_eco.rst](runs/r21_clock_eco.rst)) is the third attempt at
+the skew: a balance of the top's tree in the ECO stage on the routed
+database's own extraction (`flow/top_clock_eco.tcl`), tried on copies of
+r19's routed top. Since `154ba2d` the clock-insertion check judges skew as
+the architecture budgets it, without the derate on the trunk that two flops
+share, and reports the whole-path figure beside it (r19 at SS: 110.0 ps
+judged, 122.9 ps whole-path). The trials reached 96.5 and 91.7 ps judged
+(109.4 and 104.7 ps whole-path), but the ECO stage routes every wire again,
+and one 53-load net came out over the slew limit each time; the ECO now
+repairs slew with a margin before it routes (`197bb99`). The flow at the
+current commit, with the ECO's clock balance on, has not been run as a
+whole build.
 
 r17 ([runs/r17_top_ports_and_rebalance.rst](runs/r17_top_ports_and_rebalance.rst))
 put real buffers at the top's ports, split long wires at 100 um at
