@@ -288,6 +288,39 @@ SRAMs for the top).
      - 4,737
      - r19
 
+   * - r8
+     - gemm_tile
+     - release build started at 0370b4c (r20), from the RTL, whole sign-off (SIGNOFF PASS, 26 checks); the top stopped at its route stage
+     - +23.5
+     - 0.0
+     - +11.9 ps (sign-off, all modes and corners)
+     - 0
+     - 0 router; sign-off drc passed
+     - 3,672
+     - r20
+
+   * - t13
+     - caloundra_gemm
+     - ECO trial A on r19's routed top: clock balance on the extraction, one pass; flat skew at SS 109.4 ps whole-path, 96.5 ps without the shared trunk's derate; 6 pins over the slew limit
+     - +29.1
+     - 0.0
+     - +10.1 ps at FF (ECO's own timing)
+     - 0
+     - 0 router
+     - not read
+     - r21
+
+   * - t14
+     - caloundra_gemm
+     - ECO trial B on r19's routed top: three passes; flat skew at SS 104.7 ps whole-path, 91.7 ps without the shared trunk's derate; 13 pins over the slew limit
+     - +8.2
+     - 0.0
+     - +6.6 ps at FF (ECO's own timing)
+     - 0
+     - 0 router
+     - not read
+     - r21
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
-in r10, r11, r13, r14 and r15.
+in r10, r11, r13, r14 and r15, and ECO trials on copies of r19's in r21.

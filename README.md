@@ -111,7 +111,7 @@ and are estimates.
 | Outline | 1.2:1, die area at most 194,215 um2 (top) and 6,174 um2 (tile) | 482.76 x 402.30 um (194,214 um2) and 78.57 um square (6,173.2 um2), frozen in `c09a044`; r12 was built at 491.18 x 409.32 um | [r04](runs/r04_top_placement.rst), r16 |
 | Tile | square, 58% starting utilisation | 78.57 um square, 58.9% at the start with scan flops, 63.4% routed | `make utilisation`, r19 |
 | Channels | at most 10 um | 7.83 um | r16 |
-| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included | flat, after the derate: insertion at most 458.4 ps at SS (met); skew 122.9 ps at SS (missed; r16 154.1 ps), 89.5 ps at TT and 71.8 ps at FF (met); the SRAM clock pins at 337.8 to 395.9 ps at SS, inside the flops' spread (r16: one at 297.3 ps) | `make clock-insertion`, r19 |
+| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included, after the derate | release build r19, flat: insertion at most 458.4 ps at SS (met); skew at SS 110.0 ps without the derate on the shared trunk, as the architecture budgets it and the check has judged since `154ba2d` (122.9 ps with the derate on the whole path): missed; 89.5 ps at TT and 71.8 ps at FF whole-path (met). ECO trials on r19's routed top ([r21](runs/r21_clock_eco.rst)): 96.5 and 91.7 ps at SS judged (109.4 and 104.7 ps whole-path), with new slew misses from their full reroute; not a whole build | `make clock-insertion`, r19 and r21 |
 | Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098% on VDD and 0.090% on VSS; top 2.01% on VDD and 2.03% on VSS with the bump model of [r15](runs/r15_top_ir_trials.rst) | sign-off `ir`, r19 |
 | Idle power | at most 15% of full load | 12.89%: 11.69 mW idle against 90.73 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r19 |
 | Routing | no overflow, no router marker, no open or short | tile and top clean; the top's router ended with 0 violations after 17 passes | r19 |
@@ -144,10 +144,14 @@ placement with the floorplan check and its own failing case, and `signoff
 run --early` at both levels. It ends with a line `ci: N passed, M failed`.
 
 `make signoff` rebuilds both levels from the RTL to GDS, passes each routed
-database through the ECO stage (`flow/eco.tcl`: cells on setup misses and
+database through the ECO stage (`flow/eco.tcl`: at the top, the clock tree
+is first balanced again on the routed extraction (`flow/top_clock_eco.tcl`,
+planned in a run with the slow corner alone); cells on setup misses and
 drivers of pins over the slew limit go to a faster threshold flavour of the
-same footprint, which needs no routing (`flow/eco_vt_swap.tcl`); hold is
-repaired and the level routed again only where an endpoint still misses),
+same footprint, which needs no routing (`flow/eco_vt_swap.tcl`); where the
+clock balance changed the tree or an endpoint still misses hold, slew is
+repaired with a margin, hold is repaired, every wire is routed again and
+the swaps run once more on the new extraction),
 writes the hand-off views
 (`make handoff`: GDS, LEF and Liberty at SS, TT and FF of the top and the
 tile, the top's netlist, SPEF, pin order and the constraints of both modes at
@@ -161,7 +165,7 @@ into `handoff/`.
 | Target | Checks |
 |---|---|
 | `flat-timing` | setup and hold flat across the hierarchy at each corner, and the Liberty views within 10 ps of flat timing on interface paths |
-| `clock-insertion` | flat insertion at most 595 ps and skew at most 100 ps at each corner, tiles included |
+| `clock-insertion` | flat insertion at most 595 ps and skew at most 100 ps at each corner, tiles included; skew without the derate on the trunk that two flops share, with the whole-path figure reported beside it |
 | `abutment` | link pins of two abutted macros meet, with setup and hold across the link |
 | `vt-mix` | SLVT at most 35% per level and overall |
 | `utilisation` | the tile's core and the top's strips |
@@ -199,18 +203,22 @@ its outline.
 
 Open:
 
-- flat clock skew at SS: 122.9 ps against 100 ps (r19; r16 154.1 ps), in
-  `signoff/pending`. It is met at TT (89.5 ps) and FF (71.8 ps). Each tile
-  spreads its own flops over 77 to 80 ps at SS once the derates are put on
-  its tree, so the top has about 20 ps for everything else, and tile row 0
-  enters 25 ps before row 3 while the top's own flops spread over 102.4 ps.
-  Two attempts so far: the own tree with a tap at every SRAM clock pin
-  (r16) and a second balance of every group on the global routes (r17 to
-  r19);
-- the top's whole sign-off from a clean `make signoff` at one commit:
-  r19's make ran at `b48777e` with r16's committed views, and the run that
-  the renewed views and pending rows were judged by was a second whole
-  sign-off of the same build (see Status);
+- flat clock skew at SS: 110.0 ps judged (122.9 ps whole-path) against
+  100 ps on the release build r19, in `signoff/pending`; met at TT and FF.
+  Each tile spreads its own flops over 77 to 80 ps at SS once the derates
+  are put on its tree, so the top has about 20 ps for everything else.
+  Three attempts: the own tree with a tap at every SRAM clock pin (r16), a
+  second balance of every group on the global routes (r17 to r19), and a
+  balance in the ECO stage on the routed database's extraction (r21,
+  `flow/top_clock_eco.tcl`), whose trials on r19's routed top reached 96.5
+  and 91.7 ps judged but broke the slew limit on one net when the ECO routed
+  every wire again. Its third trial, with a slew repair before the route,
+  is in [r21](runs/r21_clock_eco.rst); the flow with the ECO balance on has
+  not been built whole;
+- one clean `make signoff` at one commit with both levels signed off: r20
+  started it at `0370b4c` and was stopped at the top's route stage (its
+  tile signed off again); the top's last whole sign-off is r19's second
+  one, of the build at `b48777e`;
 - release 1.0, which waits for both of the above;
 - `buffer_ports` leaves a top port without a buffer when every cell on its
   wire is already a buffer (105 of the 256 `link_in_data` ports, 14 of the
@@ -225,7 +233,11 @@ Open:
   r17 and 43 (with 83 resizes) in r18, for about 5,000 endpoints each
   time, with the same flow; not explained;
 - the two-macro check times the link with the hand-off views only, not
-  flat across two copies;
+  flat across two copies: the script's flat mode was written and run on
+  r19, and stops because OpenSTA keeps one parasitic network for a net that
+  crosses the hierarchy, so the macros' port nets (2,142 drivers, the link
+  wires among them) read none; a pair-level SPEF that joins them is the
+  fix;
 - kept as they are, with no design change: the B stream's valid and last,
   which travel through every tile unread (mutant survivors with no test that
   can reach them), and the top's registers without clock gates of their own,
