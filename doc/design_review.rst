@@ -193,6 +193,7 @@ design.
        SDC). Sign-off holds the registers on port paths close to that mean,
        and the hand-off Liberty carries the insertion on its arcs.
      - signoff ``clocks`` (port registers against the mean) and ``slack`` at
-       both levels, and ``make abutment``, which times two macros flat across
-       the link at SS, TT and FF (r12: setup +85.2 ps at SS; to be repeated
-       on the final build)
+       both levels, and ``make abutment``, which times two abutted macros by
+       their hand-off views across the link at SS, TT and FF (r19: setup
+       +95.4 ps at SS, hold +185.0 ps at FF; r12 timed the pair flat, setup
+       +85.2 ps at SS). A flat pair on the final build is open (README).
