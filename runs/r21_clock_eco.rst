@@ -174,7 +174,7 @@ runs ``repair_design`` with a 15% slew margin on the routed parasitics. In
 shared trunk, as the architecture budgets it (see the README).
 
 Trial C: the farthest cell kept, slew repaired before the route (``197bb99``)
----------------------------------------------------------------------------
+-----------------------------------------------------------------------------
 
 ::
 
@@ -183,5 +183,71 @@ Trial C: the farthest cell kept, slew repaired before the route (``197bb99``)
    pass 3  as it stands  98.9 ps, planned 95.9 ps,  16 leaf delay cells
    after 454 actions, in the plan run: earliest early 316.9 ps, latest late 416.3 ps, spread 99.4 ps
 
-698 cells added, removed or swapped; 34 cells added by slew and hold
-repair. Its route and measurement are below.
+698 cells added, removed or swapped. ``repair_design`` with the 15% slew margin put 3
+buffers on 2 nets, hold repair 31 buffers, and the route ended with 0
+violations after its stubborn-tile passes. The ECO's own timing read setup
++22.1 ps at SS and hold +6.4 ps at FF, with no pin over the slew limit, and
+the swaps after the route found nothing to do.
+
+Flat (``make clock-insertion`` at ``197bb99``, whose verdict still counted
+the derate on the whole path):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Skew, whole path (ps)
+     - Without the shared trunk's derate (ps)
+     - Verdict
+   * - SS
+     - 317.2
+     - 416.2
+     - 99.0
+     - 86.1
+     - pass
+   * - TT
+     - 243.9
+     - 318.6
+     - 74.6
+     - 64.9
+     - pass
+   * - FF
+     - 202.0
+     - 274.2
+     - 72.1
+     - 63.9
+     - pass
+
+The skew is met at every corner by either measure: 99.0 ps whole-path at
+SS, 1.0 ps inside the limit, and 86.1 ps as the architecture budgets it.
+Insertion at most 416.2 ps. The tiles' flops lie between 333.9 and
+416.2 ps at SS, the top's between 317.2 (an operand SRAM's clock pin) and
+406.5 ps.
+
+Sign-off on the trial's database (``signoff run --only
+slack,electrical,parasitics``, not a whole run)::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        54 of 54 items passed
+   figures: period_ns=1.111 setup_slack_ns=0.023583 hold_slack_ns=0.00637
+
+Setup +23.6 ps and hold +6.4 ps over the ``func``, ``shift`` and
+``scan_enable`` modes at SS, TT and FF (r19: +24.6 and +11.9 ps). The hold
+margin is 5.5 ps smaller than r19's: the clock edits move the capture clock
+of many paths, and the ECO's hold repair, which aims at a 10 ps margin, left
+6.4 ps, as sign-off reads it too.
+
+What trial C is not: a whole build. It is r19's routed top passed through
+the ECO stage of ``197bb99``; ``make signoff`` at a commit with the ECO
+balance on has not been run, and the layout checks of this database (DRC,
+LVS, IR, antennas) are in the next section.
+
+Trial C: layout checks
+----------------------
+
+Running: ``make top-gds`` and ``signoff run --only
+placement,macros,grid,routing,antenna,clocks,ir,drc,lvs`` on the trial's
+database.
