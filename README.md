@@ -64,12 +64,16 @@ database's own extraction (`flow/top_clock_eco.tcl`), tried on copies of
 r19's routed top. Since `154ba2d` the clock-insertion check judges skew as
 the architecture budgets it, without the derate on the trunk that two flops
 share, and reports the whole-path figure beside it (r19 at SS: 110.0 ps
-judged, 122.9 ps whole-path). The trials reached 96.5 and 91.7 ps judged
-(109.4 and 104.7 ps whole-path), but the ECO stage routes every wire again,
-and one 53-load net came out over the slew limit each time; the ECO now
-repairs slew with a margin before it routes (`197bb99`). The flow at the
-current commit, with the ECO's clock balance on, has not been run as a
-whole build.
+judged, 122.9 ps whole-path). The first two trials reached 96.5 and
+91.7 ps judged (109.4 and 104.7 ps whole-path), but the ECO stage routes
+every wire again, and one 53-load net came out over the slew limit each
+time. The third, with the ECO stage of `197bb99` (slew repaired with a
+margin before the reroute, each chain's farthest cell kept), **met the skew
+at every corner by either measure: 86.1 ps judged and 99.0 ps whole-path at
+SS**, 74.6 and 72.1 ps whole-path at TT and FF, and sign-off's `slack`,
+`electrical` and `parasitics` passed on it (setup +23.6 ps, hold +6.4 ps).
+That is a trial on r19's routed top, not a whole build: the flow at the
+current commit, with the ECO balance on, has not been run by `make signoff`.
 
 r17 ([runs/r17_top_ports_and_rebalance.rst](runs/r17_top_ports_and_rebalance.rst))
 put real buffers at the top's ports, split long wires at 100 um at
@@ -111,7 +115,7 @@ and are estimates.
 | Outline | 1.2:1, die area at most 194,215 um2 (top) and 6,174 um2 (tile) | 482.76 x 402.30 um (194,214 um2) and 78.57 um square (6,173.2 um2), frozen in `c09a044`; r12 was built at 491.18 x 409.32 um | [r04](runs/r04_top_placement.rst), r16 |
 | Tile | square, 58% starting utilisation | 78.57 um square, 58.9% at the start with scan flops, 63.4% routed | `make utilisation`, r19 |
 | Channels | at most 10 um | 7.83 um | r16 |
-| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included, after the derate | release build r19, flat: insertion at most 458.4 ps at SS (met); skew at SS 110.0 ps without the derate on the shared trunk, as the architecture budgets it and the check has judged since `154ba2d` (122.9 ps with the derate on the whole path): missed; 89.5 ps at TT and 71.8 ps at FF whole-path (met). ECO trials on r19's routed top ([r21](runs/r21_clock_eco.rst)): 96.5 and 91.7 ps at SS judged (109.4 and 104.7 ps whole-path), with new slew misses from their full reroute; not a whole build | `make clock-insertion`, r19 and r21 |
+| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included, after the derate | release build r19, flat: insertion at most 458.4 ps at SS (met); skew at SS 110.0 ps without the derate on the shared trunk, as the architecture budgets it and the check has judged since `154ba2d` (122.9 ps with the derate on the whole path): missed; met at TT and FF. ECO trial C on r19's routed top ([r21](runs/r21_clock_eco.rst), ECO stage of `197bb99`): skew 86.1 ps judged and 99.0 ps whole-path at SS, 74.6 and 72.1 ps whole-path at TT and FF, insertion at most 416.2 ps: met at every corner, not yet in a whole build | `make clock-insertion`, r19 and r21 |
 | Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098% on VDD and 0.090% on VSS; top 2.01% on VDD and 2.03% on VSS with the bump model of [r15](runs/r15_top_ir_trials.rst) | sign-off `ir`, r19 |
 | Idle power | at most 15% of full load | 12.89%: 11.69 mW idle against 90.73 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r19 |
 | Routing | no overflow, no router marker, no open or short | tile and top clean; the top's router ended with 0 violations after 17 passes | r19 |
@@ -203,18 +207,15 @@ its outline.
 
 Open:
 
-- flat clock skew at SS: 110.0 ps judged (122.9 ps whole-path) against
-  100 ps on the release build r19, in `signoff/pending`; met at TT and FF.
-  Each tile spreads its own flops over 77 to 80 ps at SS once the derates
-  are put on its tree, so the top has about 20 ps for everything else.
-  Three attempts: the own tree with a tap at every SRAM clock pin (r16), a
-  second balance of every group on the global routes (r17 to r19), and a
-  balance in the ECO stage on the routed database's extraction (r21,
-  `flow/top_clock_eco.tcl`), whose trials on r19's routed top reached 96.5
-  and 91.7 ps judged but broke the slew limit on one net when the ECO routed
-  every wire again. Its third trial, with a slew repair before the route,
-  is in [r21](runs/r21_clock_eco.rst); the flow with the ECO balance on has
-  not been built whole;
+- flat clock skew at SS on a whole build: 110.0 ps judged (122.9 ps
+  whole-path) against 100 ps on the release build r19, in
+  `signoff/pending`. Three attempts: the own tree with a tap at every SRAM
+  clock pin (r16), a second balance of every group on the global routes
+  (r17 to r19), and a balance in the ECO stage on the routed database's
+  extraction (r21, `flow/top_clock_eco.tcl`). The third met it on a copy of
+  r19's routed top (trial C: 86.1 ps judged, 99.0 ps whole-path, sign-off's
+  timing and electrical checks passing); it stays open until `make
+  signoff` builds it whole;
 - one clean `make signoff` at one commit with both levels signed off: r20
   started it at `0370b4c` and was stopped at the top's route stage (its
   tile signed off again); the top's last whole sign-off is r19's second
