@@ -321,6 +321,17 @@ SRAMs for the top).
      - not read
      - r21
 
+   * - t15
+     - caloundra_gemm
+     - ECO trial C on r19's routed top (ECO stage of 197bb99): flat skew at SS 99.0 ps whole-path, 86.1 ps without the shared trunk's derate, met at every corner; sign-off slack, electrical and parasitics pass
+     - +23.6
+     - 0.0
+     - +6.4 ps (sign-off, all modes and corners)
+     - 0
+     - 0 router
+     - not read
+     - r21
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
 in r10, r11, r13, r14 and r15, and ECO trials on copies of r19's in r21.
