@@ -248,6 +248,27 @@ LVS, IR, antennas) are in the next section.
 Trial C: layout checks
 ----------------------
 
-Running: ``make top-gds`` and ``signoff run --only
-placement,macros,grid,routing,antenna,clocks,ir,drc,lvs`` on the trial's
-database.
+``make top-gds`` (flow/stream_gds.py) streamed the trial's database with 11
+KLayout warnings that r19's GDS did not have::
+
+   Warning: Joining path (or parts of it) because of short-edged begin or end segments (layer M2 (20/0), ...)
+
+They sit on router wires that end in a 3 nm stub with no extension, such
+as ``... VIA23 ( 60990 * ) ( 60993 * 0 ) ;`` in ``final.def``. Then
+``signoff run --only placement,macros,grid,routing,antenna,clocks,ir,drc,lvs``
+on its own ``--out``::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS: on M2 at 224.574 16.317 um, on M2 at 60.996 29.655 um, on M2 at 60.996 135.963 um, on M2 at 128.814 152.937 um, on M2 at 80.934 155.637 um and 5 more
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  macros       15 of 15 items passed
+
+The ten shapes are those stubs: the stream, not the layout, loses them. The
+ECO stage routes every wire again, so a whole build with the clock balance
+will meet the same unless the stream keeps such stubs (for example by
+writing them as rectangles); that is open. ``routing`` and ``drc`` had not
+finished when this record was written.

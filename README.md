@@ -74,6 +74,11 @@ SS**, 74.6 and 72.1 ps whole-path at TT and FF, and sign-off's `slack`,
 `electrical` and `parasitics` passed on it (setup +23.6 ps, hold +6.4 ps).
 That is a trial on r19's routed top, not a whole build: the flow at the
 current commit, with the ECO balance on, has not been run by `make signoff`.
+On the trial's database sign-off's `lvs` failed on 10 M2 router stubs that
+the GDS stream dropped (KLayout joins a wire end of 3 nm with no extension),
+while `placement`, `grid`, `macros`, `clocks` and `ir` passed; since the
+ECO stage routes every wire again, the stream must keep such stubs before a
+whole build with the balance can sign off.
 
 r17 ([runs/r17_top_ports_and_rebalance.rst](runs/r17_top_ports_and_rebalance.rst))
 put real buffers at the top's ports, split long wires at 100 um at
@@ -216,6 +221,9 @@ Open:
   r19's routed top (trial C: 86.1 ps judged, 99.0 ps whole-path, sign-off's
   timing and electrical checks passing); it stays open until `make
   signoff` builds it whole;
+- the GDS stream drops router wire ends of 3 nm with no extension (10 on
+  r21 trial C's database, none on r19's), which fails sign-off's `lvs`
+  (`gds/wires`); the ECO stage's full reroute makes them likely;
 - one clean `make signoff` at one commit with both levels signed off: r20
   started it at `0370b4c` and was stopped at the top's route stage (its
   tile signed off again); the top's last whole sign-off is r19's second
