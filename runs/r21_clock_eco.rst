@@ -267,8 +267,16 @@ on its own ``--out``::
    PASS  clocks       24 of 24 items passed
    PASS  macros       15 of 15 items passed
 
-The ten shapes are those stubs: the stream, not the layout, loses them. The
-ECO stage routes every wire again, so a whole build with the clock balance
-will meet the same unless the stream keeps such stubs (for example by
-writing them as rectangles); that is open. ``routing`` and ``drc`` had not
-finished when this record was written.
+The ten shapes are those stubs. ``routing`` then failed too, with 34,272
+rule markers (Min_Area on M2 25,498, on M3 1,792, on M4 2,397, on M5 1,972;
+Corner_Spacing on M2 to M7 2,444; three end-of-line markers on M4), where
+the ECO's own router had ended with 0 violations and r19's database passed
+the same check. Sign-off's routing check reads a copy of the database that
+it writes to DEF and reads back (``layout/export.tcl``), so the likely
+cause, not yet shown, is the same: the router's minimum-area patches,
+written as wire ends with no extension, do not survive the DEF, and r19's
+route left none of them. Why the ECO's route leaves them and the route
+stage's does not is open; ``drc`` had not finished when this record was
+written. Until that is settled, the trial's database is not clean in
+routing or LVS, and a whole build with the clock balance would fail there
+too.

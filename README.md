@@ -76,9 +76,12 @@ That is a trial on r19's routed top, not a whole build: the flow at the
 current commit, with the ECO balance on, has not been run by `make signoff`.
 On the trial's database sign-off's `lvs` failed on 10 M2 router stubs that
 the GDS stream dropped (KLayout joins a wire end of 3 nm with no extension),
-while `placement`, `grid`, `macros`, `clocks` and `ir` passed; since the
-ECO stage routes every wire again, the stream must keep such stubs before a
-whole build with the balance can sign off.
+and `routing` on 34,272 rule markers (mostly minimum area on M2), where the
+ECO's own router had ended clean; `placement`, `grid`, `macros`, `clocks`
+and `ir` passed. The likely cause, not yet shown, is that the ECO's route
+leaves minimum-area patches as wire ends with no extension, which do not
+survive DEF; r19's route stage left none. So the balance meets the skew but
+its routed database is not yet clean.
 
 r17 ([runs/r17_top_ports_and_rebalance.rst](runs/r17_top_ports_and_rebalance.rst))
 put real buffers at the top's ports, split long wires at 100 um at
@@ -221,9 +224,11 @@ Open:
   r19's routed top (trial C: 86.1 ps judged, 99.0 ps whole-path, sign-off's
   timing and electrical checks passing); it stays open until `make
   signoff` builds it whole;
-- the GDS stream drops router wire ends of 3 nm with no extension (10 on
-  r21 trial C's database, none on r19's), which fails sign-off's `lvs`
-  (`gds/wires`); the ECO stage's full reroute makes them likely;
+- the ECO stage's reroute left wire ends of 3 nm with no extension on r21
+  trial C's database (none on r19's): the GDS stream drops them (sign-off
+  `lvs`, `gds/wires`: 10) and sign-off's `routing` found 34,272 markers on
+  its DEF copy, mostly minimum area on M2; cause not yet shown, and it must
+  be fixed before the clock balance can go into a signed-off build;
 - one clean `make signoff` at one commit with both levels signed off: r20
   started it at `0370b4c` and was stopped at the top's route stage (its
   tile signed off again); the top's last whole sign-off is r19's second
