@@ -69,10 +69,12 @@ export ECO_HOLD_MARGIN_PS ?= 10
 # Where the ECO routes again, pins within this share of their slew limit are repaired first.
 export ECO_SLEW_MARGIN_PCT ?= 15
 
-# The top's own clock tree is balanced once more in the ECO stage, on the extracted parasitics, before
-# the swaps and hold repair (flow/top_clock_eco.tcl).
+# The top's own clock tree can be balanced once more in the ECO stage, on the extracted parasitics, before
+# the swaps and hold repair (flow/top_clock_eco.tcl): make signoff caloundra_gemm_CLOCK_ECO=flow/top_clock_eco.tcl.
+# It met the flat skew on r19's routed top (r21 trial C), but the reroute that it brings left wire ends that
+# failed sign-off's routing and LVS checks there, so it stays off until that is settled.
 gemm_tile_CLOCK_ECO ?=
-caloundra_gemm_CLOCK_ECO ?= flow/top_clock_eco.tcl
+caloundra_gemm_CLOCK_ECO ?=
 # A leaf driver takes at most this many delay cells, and each tile's flops are counted this much wider
 # than its view's internal clock paths (r19: the latest tile flop came 5.4 ps after its view's longest path).
 export CLOCK_ECO_MAX_LEAF_STEPS ?= 2

@@ -72,8 +72,9 @@ margin before the reroute, each chain's farthest cell kept), **met the skew
 at every corner by either measure: 86.1 ps judged and 99.0 ps whole-path at
 SS**, 74.6 and 72.1 ps whole-path at TT and FF, and sign-off's `slack`,
 `electrical` and `parasitics` passed on it (setup +23.6 ps, hold +6.4 ps).
-That is a trial on r19's routed top, not a whole build: the flow at the
-current commit, with the ECO balance on, has not been run by `make signoff`.
+That is a trial on r19's routed top, not a whole build. The balance is off
+by default (`caloundra_gemm_CLOCK_ECO` in `flow/route.mk` names it to turn it
+on), so `make signoff` at the current commit builds the top as r19 did.
 On the trial's database sign-off's `lvs` failed on 10 M2 router stubs that
 the GDS stream dropped (KLayout joins a wire end of 3 nm with no extension),
 and `routing` on 34,272 rule markers (mostly minimum area on M2), where the
