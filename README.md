@@ -74,7 +74,8 @@ SS**, 74.6 and 72.1 ps whole-path at TT and FF, and sign-off's `slack`,
 `electrical` and `parasitics` passed on it (setup +23.6 ps, hold +6.4 ps).
 That is a trial on r19's routed top, not a whole build. The balance is off
 by default (`caloundra_gemm_CLOCK_ECO` in `flow/route.mk` names it to turn it
-on), so `make signoff` at the current commit builds the top as r19 did.
+on), so `make signoff` at the current commit builds the top as r19 did
+wherever the ECO stage finds no hold miss to mend.
 On the trial's database sign-off's `lvs` failed on 10 M2 router stubs that
 the GDS stream dropped (KLayout joins a wire end of 3 nm with no extension),
 and `routing` on 34,272 rule markers (mostly minimum area on M2), where the
