@@ -12,6 +12,7 @@ foreach scene {ss tt ff} {
 }
 
 source flow/timing_summary.tcl
+source flow/eco_common.tcl
 
 proc hold_violators {margin} {
   set ends {}
@@ -27,12 +28,6 @@ proc hold_violators {margin} {
   return $ends
 }
 
-proc timing_summary {channel title} {
-  puts $channel $title
-  foreach {scene side} {ss max tt max ff max ss min tt min ff min} {
-    puts $channel [corner_slack $scene $side]
-  }
-}
 
 # HOLD VIOLATORS BEFORE
 # Repair runs with scan_en free, as in the route stage, and the reports are in the functional mode.
@@ -81,16 +76,6 @@ dict for {pin slack} $violators {
 }
 close $channel
 
-# NETLIST CELLS
-# Taps, fill and decap cells carry no logic and are left out of the netlist.
-set physical_cells {}
-foreach vt $::env(VT_LIST) {
-  set tag [dict get $vt_tags $vt]
-  foreach name {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend physical_cells ${name}_ASAP7_75t_$tag
-  }
-}
-
 # NOTHING MORE TO MEND
 # The routed database passes through with its threshold swaps only, which leave every net and wire as it
 # was, so the route stage's parasitics stand.
@@ -100,7 +85,7 @@ if {[dict size $missing] == 0 && $clock_edits == 0} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20 >> $report
   write_db $::env(OUTPUT)
   write_def $::env(DEF_OUTPUT)
-  write_verilog -remove_cells $physical_cells $::env(NETLIST_OUTPUT)
+  write_verilog -remove_cells [physical_cells] $::env(NETLIST_OUTPUT)
   file copy -force $::env(SPEF_INPUT) $::env(SPEF_OUTPUT)
   exit
 }
@@ -224,45 +209,32 @@ if {![design_is_routed -verbose]} {
 global_connect
 check_supply_pins
 
+# DATABASE, DEF AND NETLIST
+# Written before extraction, which rewrites each routed wire and drops the router's patches, as in the route
+# stage. r21's trial C wrote them after extraction: its GDS had 10 M2 wire ends of 3 nm with no extension,
+# which failed LVS, and sign-off's routing check of its database found 34,272 markers, most of them minimum
+# area on M2.
+write_db $::env(OUTPUT)
+write_def $::env(DEF_OUTPUT)
+write_verilog -remove_cells [physical_cells] $::env(NETLIST_OUTPUT)
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(SPEF_OUTPUT)
-foreach scene {ss tt ff} {
-  read_spef -corner $scene $::env(SPEF_OUTPUT)
-}
 
-# THRESHOLD SWAPS AFTER THE ROUTE
-# Every wire was routed again, so a long net can come out longer than before: in the r21 trial six loads
-# of one BUFx8 went over the slew limit (324.3 ps at FF). The swaps run again on the new extraction; they
-# move no cell and no wire, so the SPEF just written stays valid.
+# Every wire was routed again, so a long net can come out longer than before: in the r21 trial six loads of
+# one BUFx8 went over the slew limit (324.3 ps at FF). The threshold swaps therefore run again on the new
+# extraction, in a run of their own (flow/eco_finish.tcl) that reads the database just written, so that no
+# database with the patches dropped is ever written. The swaps move no cell and no wire, so this SPEF stays
+# valid. The finishing run also reports the timing after the ECO.
 set channel [open $report a]
 puts $channel "ECO: $added cells added, [dict size $touched] nets rerouted, $violations router violations"
-set_case_analysis 0 [get_ports scan_en]
-set late_swaps [threshold_swaps $channel $::env(SETUP_MARGIN_PS) [expr {2.0 * $::env(ECO_HOLD_MARGIN_PS)}] 3]
-utl::info FLW 114 "threshold swaps after the route: $late_swaps cells one flavour faster"
-
-# DATABASE, DEF AND NETLIST
-write_db $::env(OUTPUT)
-write_def $::env(DEF_OUTPUT)
-write_verilog -remove_cells $physical_cells $::env(NETLIST_OUTPUT)
-
-# TIMING AFTER
-foreach {mode scan_enable} {functional 0 shift-enabled free} {
-  if {$scan_enable eq "free"} {
-    unset_case_analysis [get_ports scan_en]
-  } else {
-    set_case_analysis 0 [get_ports scan_en]
-  }
-  timing_summary $channel "$::env(DESIGN) after the ECO, $mode scan_en, extracted parasitics"
-}
 close $channel
-set_case_analysis 0 [get_ports scan_en]
-report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20 >> $report
-report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
-report_design_area
+set flag [open $::env(REPORT_DIR)/6_eco_rerouted w]
+puts $flag "flow/eco_finish.tcl runs after this stage's reroute"
+close $flag
 
 if {$violations > 0} {
   utl::error FLW 35 "detailed route left $violations violations, listed in $drc_report"
 }
-

@@ -69,12 +69,13 @@ export ECO_HOLD_MARGIN_PS ?= 10
 # Where the ECO routes again, pins within this share of their slew limit are repaired first.
 export ECO_SLEW_MARGIN_PCT ?= 15
 
-# The top's own clock tree can be balanced once more in the ECO stage, on the extracted parasitics, before
-# the swaps and hold repair (flow/top_clock_eco.tcl): make signoff caloundra_gemm_CLOCK_ECO=flow/top_clock_eco.tcl.
-# It met the flat skew on r19's routed top (r21 trial C), but the reroute that it brings left wire ends that
-# failed sign-off's routing and LVS checks there, so it stays off until that is settled.
+# The top's own clock tree is balanced once more in the ECO stage, on the extracted parasitics, before the
+# swaps and hold repair (flow/top_clock_eco.tcl); caloundra_gemm_CLOCK_ECO= turns it off. It met the flat
+# skew on r19's routed top (r21 trial C). That trial's database failed sign-off's routing and LVS checks
+# because it was written after extraction, which drops the router's patches; flow/eco.tcl now writes it
+# before extraction and runs the late threshold swaps in flow/eco_finish.tcl.
 gemm_tile_CLOCK_ECO ?=
-caloundra_gemm_CLOCK_ECO ?=
+caloundra_gemm_CLOCK_ECO ?= flow/top_clock_eco.tcl
 # A leaf driver takes at most this many delay cells, and each tile's flops are counted this much wider
 # than its view's internal clock paths (r19: the latest tile flop came 5.4 ps after its view's longest path).
 export CLOCK_ECO_MAX_LEAF_STEPS ?= 2
@@ -85,7 +86,7 @@ export CLOCK_ECO_SPREAD_SLACK_PS ?= 3
 export CLOCK_ECO_PASSES ?= 3
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.spef FORCE
-	$(call stamp,$< $(BUILD)/$*/5_route.spef flow/eco.tcl flow/eco_vt_swap.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) \
+	$(call stamp,$< $(BUILD)/$*/5_route.spef flow/eco.tcl flow/eco_finish.tcl flow/eco_common.tcl flow/eco_vt_swap.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) \
 	  $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF) \
 	  $(if $($*_CLOCK_ECO),$($*_CLOCK_ECO) flow/top_clock_balance.tcl),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) \
 	  $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_ECO_MAX_LEAF_STEPS) $(CLOCK_ECO_TILE_ALLOWANCE_PS) $(CLOCK_ECO_SPREAD_SLACK_PS) $(CLOCK_ECO_PASSES)))
@@ -94,10 +95,16 @@ $(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco
 	$(if $($*_CLOCK_ECO),DESIGN=$* INPUT=$(@D)/5_route.odb SPEF_INPUT=$(@D)/5_route.spef SDC_FUNC=$($*_SDC_FUNC) \
 	  REPORT_DIR=$(@D)/reports CLOCK_ECO_PLAN=$(@D)/reports/6_eco_clock.plan CLOCK_VT=$($*_CLOCK_VT) $(macro_env) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash $($*_CLOCK_ECO) 2>&1 | tee $(@D)/logs/6_eco_clock.log)
+	rm -f $(@D)/reports/6_eco_rerouted
 	DESIGN=$* INPUT=$(@D)/5_route.odb OUTPUT=$@ DEF_OUTPUT=$(@D)/final.def SPEF_INPUT=$(@D)/5_route.spef \
 	SPEF_OUTPUT=$(@D)/final.spef NETLIST_OUTPUT=$(@D)/final.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
 	TOP_LAYER=$($*_TOP_LAYER) CLOCK_ECO=$($*_CLOCK_ECO) CLOCK_VT=$($*_CLOCK_VT) $(macro_env) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/eco.tcl 2>&1 | tee $(@D)/logs/6_eco.log
+	if [ -f $(@D)/reports/6_eco_rerouted ]; then \
+	  DESIGN=$* INPUT=$@ OUTPUT=$@ DEF_OUTPUT=$(@D)/final.def SPEF_OUTPUT=$(@D)/final.spef \
+	  NETLIST_OUTPUT=$(@D)/final.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports $(macro_env) \
+	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/eco_finish.tcl 2>&1 \
+	  | tee $(@D)/logs/6_eco_finish.log; fi
 
 $(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 
