@@ -3,10 +3,11 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 
 # VIEW is "model" (default): each macro is the top's Liberty view; or "flat": each macro is the top's
 # routed netlist with its extracted parasitics, and its sixteen tiles theirs, so that the link is
-# timed through both macros' own clock trees. make abutment runs the model only. The flat run is not
-# usable yet: OpenSTA keeps one parasitic network for a net that crosses hierarchy, on the pair's own
-# net, so every net at a macro port (2,142 drivers on r19's pair, the link wires among them) reads
-# none, and the run stops there. A pair-level SPEF that joins each macro's port nets is the fix.
+# timed through both macros' own clock trees. OpenSTA keeps one parasitic network for a net that
+# crosses hierarchy, on the pair's own net, so the macro's SPEF read under its instance annotates no
+# net at a macro port (2,142 drivers on r19's pair, the link wires among them). The flat run therefore
+# also reads PAIR_SPEF, written by flow/pair_spef.py from the top's SPEF, which joins each pair net's
+# macro port nets.
 set view [expr {[info exists ::env(VIEW)] && $::env(VIEW) ne "" ? $::env(VIEW) : "model"}]
 
 proc fail {message} {
@@ -24,7 +25,7 @@ if {$view ni {model flat}} {
 set required {TOP_LEF TOP_LIB MEMORY_LIBS SDC OUTPUT_DIR}
 set inputs_flat {}
 if {$view eq "flat"} {
-  set inputs_flat {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF}
+  set inputs_flat {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF PAIR_SPEF}
 }
 foreach name [concat $required $inputs_flat] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -257,6 +258,7 @@ if {$view eq "flat"} {
   foreach tile $tiles {
     read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
   }
+  read_spef $::env(PAIR_SPEF)
   # A driver without parasitics counts only if its net has a load, as in flow/flat_timing.tcl.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -312,17 +314,32 @@ set hold_worst ""
 set unconstrained {}
 set setup_failing {}
 set hold_failing {}
-# In the flat pair the link pins are hierarchical, and each one's slack is that of the worst path
-# through it.
+# In the flat pair the link pins are hierarchical, and each one's slack is the worst at the leaf loads
+# of its net inside the east macro, which only the west partner drives, as flow/flat_timing.tcl reads a
+# tile input. A search for the worst path through each of the 276 pins in turn had not finished after
+# 35 minutes at SS on the pair of r21 trial C's database. The slacks are read with CRPR off, as in
+# flow/flat_timing.tcl: the two macros share no clock tree, only the pair's clk port, so a link path
+# has no credit to lose.
+if {$view eq "flat"} {
+  sta::set_crpr_enabled 0
+}
 proc link_slack {pin side} {
   if {$::view eq "model"} {
     return [slack_value $pin slack_$side]
   }
-  set path [lindex [find_timing_paths -path_delay $side -through $pin -group_path_count 1 -endpoint_path_count 1] 0]
-  if {$path eq ""} {
-    return ""
+  set values {}
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_leaf] && [$other is_load] && [string first "east/" [get_full_name $other]] == 0} {
+      set value [slack_value $other slack_$side]
+      if {$value ne ""} {
+        lappend values $value
+      }
+    }
   }
-  return [slack_value $path slack]
+  $connected finish
+  return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}]
 }
 
 foreach pin [get_pins east/link_in_*] {

@@ -160,17 +160,36 @@ ABUTMENT = $(SCRIPTS)/abutment
 abutment_run = CORNER=$$0 TOP_LIB=$${TOP_VIEWS}_$$0.lib \
   $(OPENROAD) -exit -no_init -no_splash -threads 1 flow/abutment.tcl > $$OUTPUT_DIR/$$0.log 2>&1
 
+# The pair is timed twice at each corner: with the top's hand-off views, and flat, each macro from its
+# routed netlist and SPEF with its sixteen tiles', and the pair's own nets from flow/pair_spef.py. The
+# flat runs are OpenSTA alone, with both macros and their 32 tiles in one run, and take about 11 GB
+# each (SS, on the pair of r21 trial C's database), so they run ABUTMENT_FLAT_JOBS at a time. Both must
+# pass.
+ABUTMENT_FLAT_JOBS ?= 1
+abutment_flat_run = VIEW=flat CORNER=$$0 TOP_LIB=$${TOP_VIEWS}_$$0.lib \
+  $(STA) -no_splash -threads 1 -exit flow/abutment.tcl > $$OUTPUT_DIR/$$0.log 2>&1
+
 .PHONY: abutment abutment-selftest
 abutment:
-	rm -rf $(ABUTMENT) $(SCRIPTS)/abutment.rpt
-	mkdir -p $(ABUTMENT)
+	rm -rf $(ABUTMENT) $(SCRIPTS)/abutment.rpt $(SCRIPTS)/abutment_flat.rpt
+	mkdir -p $(ABUTMENT)/flat
+	$(call write_netlists,abutment)
+	$(PYTHON) flow/pair_spef.py --spef $(FLAT_TOP_SPEF) --out $(ABUTMENT)/pair.spef > $(ABUTMENT)/pair_spef.log 2>&1 \
+	  || cat $(ABUTMENT)/pair_spef.log
 	export TOP_VIEWS=$(TOP_MODEL_VIEWS) TOP_LEF=$(TOP_MODEL_VIEWS).lef MEMORY_LIBS="$(script_memory_libs)" \
 	  SDC=$(SCRIPT_SDC) OUTPUT_DIR=$(ABUTMENT); \
 	$(call run_corners,$(SCRIPT_CORNERS),$(abutment_run))
-	@$(call corner_verdict,abutment,$(ABUTMENT),$(SCRIPTS)/abutment.rpt)
+	export TOP_VIEWS=$(TOP_MODEL_VIEWS) TOP_LEF=$(TOP_MODEL_VIEWS).lef $(flat_environment) \
+	  PAIR_SPEF=$(ABUTMENT)/pair.spef OUTPUT_DIR=$(ABUTMENT)/flat; \
+	printf '%s\n' $(SCRIPT_CORNERS) | xargs -P $(ABUTMENT_FLAT_JOBS) -L 1 sh -c '$(abutment_flat_run)' || true
+	@failed=0; \
+	$(call corner_verdict,abutment,$(ABUTMENT),$(SCRIPTS)/abutment.rpt) || failed=1; \
+	$(call corner_verdict,abutment,$(ABUTMENT)/flat,$(SCRIPTS)/abutment_flat.rpt) || failed=1; \
+	exit $$failed
 
 # A run without the top's LEF must stop, and one on a copy of the LEF with link_out_valid moved to
-# M2 must fail the pin check.
+# M2 must fail the pin check. The pair's SPEF must not be written from a top SPEF in which no net
+# reaches link_out_valid, and a flat run without the pair's SPEF must stop.
 ABUTMENT_SELFTEST = $(SCRIPTS)/selftest/abutment
 
 abutment-selftest:
@@ -191,4 +210,17 @@ abutment-selftest:
 	tail -n 1 $(ABUTMENT_SELFTEST)/ss.rpt
 	tail -n 1 $(ABUTMENT_SELFTEST)/ss.rpt | grep -q '^abutment ss: FAIL.*link pins that do not meet: 1, first: link_in_valid' \
 	  || { echo "selftest: abutment passed a moved link pin"; exit 1; }
-	echo "selftest: abutment caught the missing LEF and a link pin on the wrong layer"
+	[ -f $(FLAT_TOP_SPEF) ] || { echo "selftest: FAIL $(FLAT_TOP_SPEF) does not exist"; exit 1; }
+	sed '/^\*P link_out_valid O$$/d' $(FLAT_TOP_SPEF) > $(ABUTMENT_SELFTEST)/no_link_out.spef
+	! cmp -s $(FLAT_TOP_SPEF) $(ABUTMENT_SELFTEST)/no_link_out.spef
+	if $(PYTHON) flow/pair_spef.py --spef $(ABUTMENT_SELFTEST)/no_link_out.spef --out $(ABUTMENT_SELFTEST)/pair.spef \
+	  > $(ABUTMENT_SELFTEST)/pair_spef.log 2>&1; then \
+	  echo "selftest: pair_spef.py passed a SPEF in which no net reaches link_out_valid"; exit 1; fi
+	grep '^pair_spef: FAIL no net in .* reaches output port link_out_valid' $(ABUTMENT_SELFTEST)/pair_spef.log
+	[ ! -f $(ABUTMENT_SELFTEST)/pair.spef ]
+	if VIEW=flat CORNER=ss TOP_LEF=$(TOP_MODEL_VIEWS).lef TOP_LIB=$(TOP_MODEL_VIEWS)_ss.lib $(flat_environment) \
+	  OUTPUT_DIR=$(ABUTMENT_SELFTEST)/flat $(STA) -no_splash -threads 1 -exit flow/abutment.tcl \
+	  > $(ABUTMENT_SELFTEST)/flat.log 2>&1; then \
+	  echo "selftest: the flat abutment ran without the pair's SPEF"; exit 1; fi
+	grep '^abutment ss: FAIL PAIR_SPEF is not set' $(ABUTMENT_SELFTEST)/flat.log
+	echo "selftest: abutment caught the missing LEF, a link pin on the wrong layer, a SPEF without a link net and a flat run without the pair's SPEF"
