@@ -34,8 +34,18 @@ close $channel
 set arrivals [dict create]
 set written {}
 set changed 0
+set cell_derates {}
 foreach line $lines {
   if {[string match "#*" $line]} {
+    continue
+  }
+  # OpenSTA writes the derates of library cells in an order that changes from run to run (r23: the two
+  # SRAMs' lines swapped at SS and FF), so they are gathered and written sorted where the first stood.
+  if {[string match {set_timing_derate * \[get_lib_cells *} $line]} {
+    if {$cell_derates eq ""} {
+      lappend written "@CELL_DERATES@"
+    }
+    lappend cell_derates $line
     continue
   }
   if {![string match "set_*put_delay *" $line]} {
@@ -69,6 +79,11 @@ foreach line $lines {
 if {$changed == 0} {
   error "handoff_sdc: no port delay against a reference register in $::env(SDC)"
 }
+if {[llength $cell_derates] == 0} {
+  error "handoff_sdc: no derate on a library cell in $::env(SDC)"
+}
+set at [lsearch -exact $written "@CELL_DERATES@"]
+set written [lreplace $written $at $at {*}[lsort $cell_derates]]
 
 set channel [open $::env(OUTPUT) w]
 puts $channel "# Written by flow/handoff_sdc.tcl from the final database at $::env(CORNER), with $::env(SDC)."
