@@ -332,6 +332,39 @@ SRAMs for the top).
      - not read
      - r21
 
+   * - t16
+     - caloundra_gemm
+     - r22: ECO clock balance on r19's routed top, resumed make signoff at 9913076; results lost with the machine before they were committed (figures read during the run)
+     - +19.1
+     - 0.0
+     - +6.4 ps at FF (ECO's own timing)
+     - 0
+     - 0 router; sign-off drc, lvs and routing passed
+     - not read
+     - r22
+
+   * - r9
+     - gemm_tile
+     - clean make signoff at 9913076 (r23), whole sign-off: SIGNOFF PASS, 26 checks
+     - +23.5
+     - 0.0
+     - +11.9 ps (sign-off, all modes and corners)
+     - 0
+     - 0 router; sign-off drc passed
+     - 3,672
+     - r23
+
+   * - t17
+     - caloundra_gemm
+     - clean make signoff at 9913076 (r23), ECO clock balance, whole sign-off: FAIL on rebuilt alone (order of derate lines in four hand-off SDCs), 28 checks passed; every project check passes
+     - +23.6
+     - 0.0
+     - +6.4 ps (sign-off, all modes and corners)
+     - 0
+     - 0 router; sign-off drc passed
+     - 4,772
+     - r23
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
-in r10, r11, r13, r14 and r15, and ECO trials on copies of r19's in r21.
+in r10, r11, r13, r14 and r15, and ECO trials on copies of r19's in r21. r22's results were lost with its machine; r23 repeats them from a clean clone.
