@@ -46,8 +46,14 @@ same build tree, pulled to that commit, ``make handoff`` reran only the six
 hand-off SDC rules (their generator's content had changed), and ``make
 release-views`` copied them to ``handoff/``; ``adbca93`` commits them. The
 top's whole sign-off was then run again on the same build at ``adbca93``
-(``signoff run signoff/caloundra_gemm.toml --record -j 12``); its verdict is
-under "Second sign-off" below.
+(``signoff run signoff/caloundra_gemm.toml --record -j 12``, 16:16 to 16:41
+UTC)::
+
+   PASS  rebuilt      11 of 11 items passed
+   SIGNOFF PASS caloundra_gemm: 29 passed; not applicable: lock, frozen, antenna, faults, record
+
+Its figures equal the first run's (setup +23.6 ps, hold +6.4 ps, 49,820
+timed endpoints), and ``--record`` wrote them to ``runs/signoff.csv``.
 
 Project checks at 9913076
 -------------------------

@@ -44,8 +44,9 @@ hand-off views, both whole sign-offs and the project's checks:
 
 `405ff19` writes those lines sorted, `adbca93` commits the hand-off SDCs
 that it wrote on r23's build, and the top's whole sign-off was run again on
-r23's build at `adbca93`; its verdict is in
-[r23](runs/r23_clean_release.rst) and under "Closed and open" below.
+r23's build at `adbca93`: **SIGNOFF PASS**, 29 checks passed, `rebuilt`
+(11 of 11) among them, with the same figures; `runs/signoff.csv` is its
+record.
 
 Release 1.0 is not named yet: r23 is one clean `make signoff`, but of
 `9913076`, whose top failed `rebuilt` on the order of four lines. A clean
@@ -75,7 +76,7 @@ typical-only views and are estimates.
 | Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | r19 |
 | Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the same survivors as r16, none of which can be seen at the ports ([doc/verification.rst](doc/verification.rst)) | r19 |
 | Tile sign-off | SIGNOFF PASS | PASS, 26 checks passed, in a clean `make signoff` | [r23](runs/r23_clean_release.rst) |
-| Top sign-off | SIGNOFF PASS | in the clean `make signoff` of `9913076`: FAIL on `rebuilt` alone (order of the SRAMs' derate lines in four hand-off SDCs), 28 checks passed; second whole sign-off on the same build at `adbca93`: see r23 | [r23](runs/r23_clean_release.rst) |
+| Top sign-off | SIGNOFF PASS | in the clean `make signoff` of `9913076`: FAIL on `rebuilt` alone (order of the SRAMs' derate lines in four hand-off SDCs), 28 checks passed; second whole sign-off on the same build at `adbca93`: SIGNOFF PASS, 29 checks passed | [r23](runs/r23_clean_release.rst) |
 | Setup and hold, tile | no violation | setup +23.5 ps at SS, hold +11.9 ps (sign-off, all modes and corners) | r23 |
 | Setup and hold, top | no violation at any corner | with the tile's views: setup +23.6 ps, hold +6.4 ps over the `func`, `shift` and `scan_enable` modes at SS, TT and FF (r16: setup -32.1 ps at SS on 14 `link_out_data` ports) | sign-off `slack`, r23 |
 | Setup and hold, flat | no violation at any corner | setup +12.2 ps at SS, +168.0 ps at TT, +255.0 ps at FF; hold +27.9, +15.6 and +6.4 ps | `make flat-timing`, r23 |
@@ -186,8 +187,9 @@ Open:
 - the top's SIGNOFF PASS in one clean `make signoff`: r23 at `9913076`
   failed `rebuilt` alone on the order of four derate lines in the hand-off
   SDCs; the generator is fixed (`405ff19`) and the SDCs renewed
-  (`adbca93`), and the second whole sign-off on r23's build is recorded in
-  r23; a clean `make signoff` of a commit that carries the fix has not run;
+  (`adbca93`), and the second whole sign-off on r23's build at `adbca93`
+  gave SIGNOFF PASS; a clean `make signoff` of a commit that carries the
+  fix has not run;
 - release 1.0, which waits for that run;
 - `buffer_ports` leaves a top port without a buffer when every cell on its
   wire is already a buffer (105 of the 256 `link_in_data` ports, 14 of the
