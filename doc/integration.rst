@@ -25,9 +25,12 @@ why no logic sits between the link pins and their registers. The link of a
 row needs no stall or acknowledge: each beat reaches the macro ``k`` places
 down the row ``k`` cycles after the first. ``make abutment`` times two
 abutted copies joined by their hand-off views at SS, TT and FF, and checks
-that every link pin meets its partner. On r19 the link met setup with
-95.4 ps to spare at SS and hold with 185.0 ps at FF (r16: 35.8 ps and
-211.2 ps), with the clock pins of both copies at the same arrival.
+that every link pin meets its partner, and times the same pair again flat,
+from both copies' netlists and parasitics with the pair's own link wires
+(``flow/pair_spef.py``). On r23 the 276 link pins met their partners; with
+the views the link met setup with 96.9 ps to spare at SS and hold with
+161.0 ps at FF, and flat with 95.3 ps and 158.1 ps, with the clock pins of
+both copies at the same arrival.
 
 Clocks
 ------
@@ -49,24 +52,26 @@ the early derate):
      - Latest flop (ps)
      - ``reg_clk``, earliest to latest (ps)
    * - SS
-     - 335.5
-     - 458.4
-     - 51.5 to 62.6
+     - 317.2
+     - 416.2
+     - 51.5 to 62.7
    * - TT
-     - 261.0
-     - 350.5
-     - 38.3 to 46.4
+     - 243.9
+     - 318.6
+     - 38.3 to 46.5
    * - FF
-     - 221.5
-     - 293.3
-     - 31.7 to 38.5
+     - 202.0
+     - 274.2
+     - 31.7 to 38.6
 
-These are r19's figures, with the macro's own tree balanced a second time
-on the global routes. Its skew misses the 100 ps limit at SS (122.9 ps) and
-meets it at TT (89.5 ps) and FF (71.8 ps). The earliest flops are the B
-feed's skew registers of lane 3, the latest are in tile 3,0, and each tile
-spreads its own flops over 77 to 80 ps at SS once the derates are put on
-its tree.
+These are r23's figures (``make signoff`` from a clean clone at
+``9913076``), with the macro's tree balanced again in the ECO stage on the
+routed database's extraction. The skew, without the derate on the trunk
+that two flops share, is 86.1 ps at SS, 64.9 ps at TT and 63.9 ps at FF
+(99.0, 74.6 and 72.1 ps with the derate on the whole path), within the
+100 ps limit. At SS the earliest pin is an operand SRAM's clock and the
+latest flop is in tile 1,2; the earliest and latest at each corner are
+named in ``build/scripts/clock_insertion.rpt``.
 
 The hand-off Liberty carries the insertion on its interface arcs, and the
 hand-off SDC files give each port delay as a number that includes the
@@ -184,9 +189,9 @@ order into ``handoff/`` in the repository, where sign-off checks that they
 equal a rebuild. The tile's Liberty and the top's carry interface arcs
 measured through the timer at the slew and load index points, with the
 derates of the functional constraints inside the checks and an early and a
-late clock-to-output arc. On r19 they match flat timing within 10 ps on
-every interface path (``make flat-timing``): the tile's pins within 5.5 ps
-at SS, the top's ports within 9.8 ps (``link_in_index[0]``, setup at SS).
+late clock-to-output arc. On r23 they match flat timing within 10 ps on
+every interface path at SS, TT and FF (``make flat-timing``): the tile's
+pins within 5.5 ps, the top's ports within 9.8 ps (setup at SS).
 On r16 the top's ``scan_in[13]`` had differed by 13.5 ps at SS. The top's abstract leaves M8 and M9 open between its straps: OpenROAD's
 ``write_abstract_lef`` blocks every layer that holds a shape over the whole
 macro, and ``flow/lef_open_layers.py`` takes the blockages of M8 and M9 out
@@ -194,8 +199,11 @@ after checking in the routed DEF that no signal net has a wire or a via on
 either, so that the straps stand there only as the VDD and VSS pins' shapes.
 The chip's router may use the tracks between them. M1 to M7 stay blocked
 whole. The tile's abstract blocks M1 to M5 and leaves M6 and above to the
-top. The Liberty and constraints under ``handoff/`` come from r19's build
-(``b48777e``); its LEF and pin order were the same as r16's, byte for byte.
+top. The Liberty under ``handoff/`` comes from r22's build and equalled
+r23's clean rebuild byte for byte; the constraints were written from r23's
+build by the generator of ``405ff19`` (``adbca93``), and the top's whole
+sign-off at ``adbca93`` found all of them equal to the rebuild. The LEF and
+pin order are unchanged since r16.
 
 Estimates
 ---------
