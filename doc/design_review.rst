@@ -46,8 +46,8 @@ runs are named by their ``+test=`` argument (``tb/caloundra_gemm_tb.sv``).
      - A ``clk_en`` port per tile, driven by a top register. It rises at least
        two cycles before the first operand reaches the tile and falls after the
        column's chain has drained.
-     - ``workload`` (blocks started from an idle array); idle-power script
-       (not yet run)
+     - ``workload`` (blocks started from an idle array); ``make
+       idle-power`` (r23: 13.08% of full load, an estimate)
    * - R4
      - If the top address bit selected the half word, both blocks would share
        each result word and the read port would have one free cycle per group
@@ -114,8 +114,11 @@ runs are named by their ``+test=`` argument (``tb/caloundra_gemm_tb.sv``).
      - ``make clock-insertion`` at every corner on the routed top (r09, r12):
        insertion at most 536.8 ps at SS in r12, within the limit; skew
        198.5, 165.8 and 149.2 ps at SS, TT and FF, over it (listed in
-       ``signoff/pending``). The top's own trunk of r14 is the fix, not yet
-       routed
+       ``signoff/pending``). The top's own trunk of r14, a second
+       balance on the global routes (r17 to r19) and a balance in the ECO
+       stage on the routed extraction followed; with the last, r23 met
+       the skew at every corner (86.1 ps judged at SS, insertion at most
+       416.2 ps)
    * - B2
      - The IR split leaves out the drop along the tile's M5 straps between the
        top's via stacks. With one M8 strap per tile row that adds about 1.9%,
@@ -194,6 +197,6 @@ design.
        and the hand-off Liberty carries the insertion on its arcs.
      - signoff ``clocks`` (port registers against the mean) and ``slack`` at
        both levels, and ``make abutment``, which times two abutted macros by
-       their hand-off views across the link at SS, TT and FF (r19: setup
-       +95.4 ps at SS, hold +185.0 ps at FF; r12 timed the pair flat, setup
-       +85.2 ps at SS). A flat pair on the final build is open (README).
+       their hand-off views across the link at SS, TT and FF and again
+       flat with the pair's own link wires (r23: views setup +96.9 ps at
+       SS and hold +161.0 ps at FF; flat +95.3 ps and +158.1 ps)
