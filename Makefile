@@ -43,6 +43,7 @@ gemm_tile_TOP_LAYER ?= M5
 gemm_tile_SCAN_CHAINS ?= single
 # The tile keeps buffer_ports' own choice (HB3xp67) and repair's default wire length, as built in r16.
 gemm_tile_PORT_BUFFER ?=
+gemm_tile_PORT_BUFFER_ALL ?= 0
 gemm_tile_MAX_WIRE_LENGTH_UM ?=
 gemm_tile_PREPLACE ?=
 
@@ -57,6 +58,8 @@ caloundra_gemm_SCAN_CHAINS ?= tiles
 # r16's ports had delay cells as port buffers (an HB2xp67 took 199 ps of the worst output path), and its
 # eleven pins over the slew limit all sat on wires of 120 to 255 um.
 caloundra_gemm_PORT_BUFFER ?= BUFx4f
+# 1 gives a port buffer to the ports that buffer_ports passes over (trial r25); release 1.0 has 0.
+caloundra_gemm_PORT_BUFFER_ALL ?= 0
 caloundra_gemm_MAX_WIRE_LENGTH_UM ?= 100
 # The link_out registers are set half-way across the north band before global placement (r17's trial:
 # the link's ports no longer among the worst paths at placement).
@@ -133,7 +136,7 @@ $(BUILD)/%/2_3_scan.odb: $(BUILD)/%/stamps/scan
 # PLACEMENT
 $(BUILD)/%/stamps/place: $(BUILD)/%/2_3_scan.odb FORCE
 	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_PREPLACE),\
-	  $($*_PLACE_DENSITY) $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(MAX_SLVT_PCT) $($*_SCAN_CHAINS) port=$($*_PORT_BUFFER) \
+	  $($*_PLACE_DENSITY) $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(MAX_SLVT_PCT) $($*_SCAN_CHAINS) port=$($*_PORT_BUFFER) all=$($*_PORT_BUFFER_ALL) \
 	  wire=$($*_MAX_WIRE_LENGTH_UM))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
@@ -141,7 +144,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
 	  $(OPENROAD) -python -exit -threads 1 -no_splash $($*_PREPLACE) 2>&1 | tee $(@D)/logs/2_4_preplace.log)
 	DESIGN=$* INPUT=$(@D)/$(if $($*_PREPLACE),2_4_preplace,2_3_scan).odb OUTPUT=$@ SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports $(macro_env) \
 	PLACE_DENSITY=$($*_PLACE_DENSITY) TOP_LAYER=$($*_TOP_LAYER) SCAN_CHAINS=$($*_SCAN_CHAINS) \
-	PORT_BUFFER=$($*_PORT_BUFFER) MAX_WIRE_LENGTH_UM=$($*_MAX_WIRE_LENGTH_UM) \
+	PORT_BUFFER=$($*_PORT_BUFFER) PORT_BUFFER_ALL=$($*_PORT_BUFFER_ALL) MAX_WIRE_LENGTH_UM=$($*_MAX_WIRE_LENGTH_UM) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/place.tcl 2>&1 | tee $(@D)/logs/3_place.log
 
 # FLOORPLAN AND SCAN TARGETS

@@ -20,7 +20,39 @@ source flow/scan_stitch.tcl
 # those are freed in common.tcl. A level that names PORT_BUFFER gets that buffer at its ports instead.
 if {$::env(PORT_BUFFER) ne ""} {
   buffer_ports -inputs -outputs -buffer_cell ${::env(PORT_BUFFER)}_ASAP7_75t_$first_tag
-} else {
+}
+if {$::env(PORT_BUFFER) ne "" && $::env(PORT_BUFFER_ALL)} {
+  # buffer_ports passes over a port whose wire already reaches only buffers (r19: 105 link_in_data and
+  # 14 scan_in inputs of the top, and 22 reg_rdata outputs). With PORT_BUFFER_ALL, each such port gets
+  # its port buffer here, so that every signal port of the level meets one buffer of the same kind, as
+  # its views assume (trial r25). Off by default: release 1.0 was built without it.
+  set added 0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [concat [get_ports -filter "direction == input"] [get_ports -filter "direction == output"]] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [get_full_name $port] in $clock_ports} {
+      continue
+    }
+    set has_buffer 0
+    foreach iterm [$net getITerms] {
+      if {[string match ${::env(PORT_BUFFER)}_ASAP7_75t_* [[[$iterm getInst] getMaster] getName]]} {
+        set has_buffer 1
+      }
+    }
+    if {!$has_buffer && [llength [$net getITerms]] > 0} {
+      insert_buffer -buffer_cell ${::env(PORT_BUFFER)}_ASAP7_75t_$first_tag -net [get_nets [$net getName]] \
+        -buffer_name port_buffer_$added
+      incr added
+    }
+  }
+  utl::info FLW 17 "$added ports given the port buffer that buffer_ports passed over"
+}
+if {$::env(PORT_BUFFER) eq ""} {
   buffer_ports -inputs -outputs
 }
 
