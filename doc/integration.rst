@@ -27,7 +27,7 @@ down the row ``k`` cycles after the first. ``make abutment`` times two
 abutted copies joined by their hand-off views at SS, TT and FF, and checks
 that every link pin meets its partner, and times the same pair again flat,
 from both copies' netlists and parasitics with the pair's own link wires
-(``flow/pair_spef.py``). On r23 the 276 link pins met their partners; with
+(``flow/pair_spef.py``). On r24 (release 1.0) the 276 link pins met their partners; with
 the views the link met setup with 96.9 ps to spare at SS and hold with
 161.0 ps at FF, and flat with 95.3 ps and 158.1 ps, with the clock pins of
 both copies at the same arrival.
@@ -64,8 +64,8 @@ the early derate):
      - 274.2
      - 31.7 to 38.6
 
-These are r23's figures (``make signoff`` from a clean clone at
-``9913076``), with the macro's tree balanced again in the ECO stage on the
+These are r24's figures, release 1.0 (``make signoff`` from a clean clone
+at ``dd22d09``; r23 at ``9913076`` gave the same), with the macro's tree balanced again in the ECO stage on the
 routed database's extraction. The skew, without the derate on the trunk
 that two flops share, is 86.1 ps at SS, 64.9 ps at TT and 63.9 ps at FF
 (99.0, 74.6 and 72.1 ps with the derate on the whole path), within the
@@ -123,7 +123,7 @@ and continuing through the top's flops. Every chain ends on the
    * - Chain
      - Ports
      - Clock
-     - Stages (r19)
+     - Stages (r24)
      - Output
    * - 0 to 15
      - ``scan_in[c]``, ``scan_out[c]``
@@ -149,7 +149,8 @@ The macro's supply straps are VDD and VSS pairs of 1.6 um on M8 and M9,
 every 9.6 um, and they run to the macro's edges so that abutted copies join.
 The LEF abstract gives them as pins for the chip's grid. The static IR-drop
 limit of 3% per rail is shared as 0.75% in the tile and 2.25% in the top. The tile reads 0.098% when fed at the top's via stacks,
-and the top 2.01% on VDD and 2.03% on VSS with the bumps below (r19).
+and the top 2.01% on VDD and 2.03% on VSS with the bumps below (r24,
+sign-off ``ir``).
 
 The top's IR analysis assumes flip-chip bumps on a square grid of 57.6 um for
 each rail, the VSS grid offset by (28.8, 28.8) um from the VDD grid, so that
@@ -189,21 +190,22 @@ order into ``handoff/`` in the repository, where sign-off checks that they
 equal a rebuild. The tile's Liberty and the top's carry interface arcs
 measured through the timer at the slew and load index points, with the
 derates of the functional constraints inside the checks and an early and a
-late clock-to-output arc. On r23 they match flat timing within 10 ps on
+late clock-to-output arc. On r24 (release 1.0) they match flat timing within 10 ps on
 every interface path at SS, TT and FF (``make flat-timing``): the tile's
 pins within 5.5 ps, the top's ports within 9.8 ps (setup at SS).
-On r16 the top's ``scan_in[13]`` had differed by 13.5 ps at SS. The top's abstract leaves M8 and M9 open between its straps: OpenROAD's
+On r16 the top's ``scan_in[13]`` had differed by 13.5 ps at SS.
+
+The top's abstract leaves M8 and M9 open between its straps: OpenROAD's
 ``write_abstract_lef`` blocks every layer that holds a shape over the whole
 macro, and ``flow/lef_open_layers.py`` takes the blockages of M8 and M9 out
 after checking in the routed DEF that no signal net has a wire or a via on
 either, so that the straps stand there only as the VDD and VSS pins' shapes.
 The chip's router may use the tracks between them. M1 to M7 stay blocked
 whole. The tile's abstract blocks M1 to M5 and leaves M6 and above to the
-top. The Liberty under ``handoff/`` comes from r22's build and equalled
-r23's clean rebuild byte for byte; the constraints were written from r23's
-build by the generator of ``405ff19`` (``adbca93``), and the top's whole
-sign-off at ``adbca93`` found all of them equal to the rebuild. The LEF and
-pin order are unchanged since r16.
+top. Every view under ``handoff/`` equals r24's clean rebuild of release
+1.0 byte for byte (sign-off ``rebuilt``, 11 of 11). The Liberty was first
+written on r22's build, the constraints on r23's by the generator of
+``405ff19`` (``adbca93``); the LEF and pin order are unchanged since r16.
 
 Estimates
 ---------

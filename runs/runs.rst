@@ -365,6 +365,39 @@ SRAMs for the top).
      - 4,772
      - r23
 
+   * - r10
+     - gemm_tile
+     - release 1.0: clean make signoff at dd22d09 (r24), whole sign-off: SIGNOFF PASS, 26 checks; signoff run --release: PASS, 27 checks
+     - +23.5
+     - 0.0
+     - +11.9 ps (sign-off, all modes and corners)
+     - 0
+     - 0 router; sign-off drc passed
+     - 3,672
+     - r24
+
+   * - t18
+     - caloundra_gemm
+     - release 1.0: clean make signoff at dd22d09 (r24), whole sign-off: SIGNOFF PASS, 29 checks (rebuilt 11 of 11); signoff run --release: PASS, 30 checks; every project check passes
+     - +23.6
+     - 0.0
+     - +6.4 ps (sign-off, all modes and corners)
+     - 0
+     - 0 router; sign-off drc passed
+     - 4,772
+     - r24
+
+   * - t19
+     - caloundra_gemm
+     - trial on r24's scan database (PORT_BUFFER_ALL = 1, 3 threads): 163 port buffers added; global route
+     - -2.0
+     - -0.0025
+     - +10.9 ps at FF (global routes' estimate)
+     - 0
+     - not run
+     - not read
+     - r25
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
-in r10, r11, r13, r14 and r15, and ECO trials on copies of r19's in r21. r22's results were lost with its machine; r23 repeats them from a clean clone.
+in r10, r11, r13, r14 and r15, and ECO trials on copies of r19's in r21, and the port-buffer trial on a copy of r24's in r25. r22's results were lost with its machine; r23 repeats them from a clean clone.

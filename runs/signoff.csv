@@ -19,7 +19,7 @@ caloundra_gemm,power_mw,139.483
 caloundra_gemm,setup_slack_ns,0.023583
 caloundra_gemm,synth_cells,22559
 caloundra_gemm,timed_endpoints,49820
-caloundra_gemm,wire_length_um,639306
+caloundra_gemm,wire_length_um,639305
 gemm_tile,bench_block_latency_cycles,344
 gemm_tile,bench_idle_end_ns,4848.2
 gemm_tile,bench_idle_start_ns,3878.2

@@ -7,17 +7,80 @@ elements do the arithmetic, and the top holds eight 256x128 operand SRAMs,
 four 64x64 result SRAMs, the load link, the merge adders, the register port
 and the sequencer. The die arrays 512 copies, abutted east to west.
 
-![Routed top level of r23: the 4 x 4 tile array, the operand SRAMs in the west strip and the merge units in the south strip, cells coloured by unit](runs/caloundra_gemm_route.png)
+![Routed top level of r24, release 1.0: the 4 x 4 tile array, the operand SRAMs in the west strip and the merge units in the south strip, cells coloured by unit](runs/caloundra_gemm_route.png)
+
+## Release 1.0
+
+Release 1.0 is commit `dd22d09`. Run r24
+([runs/r24_release.rst](runs/r24_release.rst)) built it with `make signoff
+NUM_THREADS=12 SIGNOFF_ARGS=--record` from a clean clone of that commit,
+with an empty `build/`: from the RTL to GDS, the ECO stage, the hand-off
+views, both whole sign-offs and the project's checks.
+
+- **gemm_tile: SIGNOFF PASS**, 26 checks passed.
+- **caloundra_gemm: SIGNOFF PASS**, 29 checks passed, `rebuilt` (11 of 11)
+  among them: the committed LEF, Liberty at SS, TT and FF, hand-off SDCs
+  and pin order equal the rebuild byte for byte.
+- **Project checks: all pass** (`flat-timing`, `clock-insertion`,
+  `abutment`, `vt-mix`, `utilisation`, `idle-power`, `scan-shift`,
+  `xprop`).
+- `signoff run --release` at each level on the same build, with
+  signoff/pending empty: **PASS at both levels** (tile 27 checks, top 30,
+  the `record` check of the figures among them).
+
+Every figure below is r24's unless its row names another run. Figures of
+the top rest on the SRAMs' typical-only views and are estimates. Commits
+after `dd22d09` change the docs and run records, and add an option that is
+off by default (`caloundra_gemm_PORT_BUFFER_ALL`, trial
+[r25](runs/r25_top_port_buffer_trial.rst)), so the default build is still
+release 1.0's.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | at least 63.0 MACs per cycle per PE column | 63.02 (252.06 MACs per cycle, 4 columns) | bench `workload`, r24 |
+| Block latency | at most 350 cycles | 344 | bench `workload`, r24 |
+| Bench | BENCH PASS in every run | tile 11 of 11, top 15 of 15 | sign-off `bench`, r24 |
+| Coverage | 90% lines and branches | tile 100% and 100% (210 lines, 99 branches), top 100% and 100% (744 lines, 309 branches) | sign-off `coverage`, r24 |
+| Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the same survivors as r16, none of which can be seen at the ports ([doc/verification.rst](doc/verification.rst)) | sign-off `mutants`, r24 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | [r24](runs/r24_release.rst) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | [r24](runs/r24_release.rst) |
+| Setup and hold, tile | no violation | setup +23.5 ps at SS, hold +11.9 ps at FF (all modes and corners) | sign-off `slack`, r24 |
+| Setup and hold, top | no violation at any corner | with the tile's views: setup +23.6 ps at SS, hold +6.4 ps at FF, over the `func`, `shift` and `scan_enable` modes at SS, TT and FF (r16: setup -32.1 ps at SS on 14 `link_out_data` ports) | sign-off `slack`, r24 |
+| Setup and hold, flat | no violation at any corner | setup +12.2 ps at SS, +168.0 ps at TT, +255.0 ps at FF; hold +27.9, +15.6 and +6.4 ps | `make flat-timing`, r24 |
+| Slew | at most 320 ps on every pin at every corner | no pin over in any mode or corner; worst 258.5 ps (top) and 246.8 ps (tile) at SS (r16: 11 pins over at SS, worst 459.5 ps) | sign-off `electrical`, r24 |
+| Views against flat timing | within 10 ps on interface paths | tile pins within 5.5 ps; top ports within 9.8 ps (setup at SS) at every corner | `make flat-timing`, r24 |
+| Tile size | about 23,000 cells (46,000 in the limits) | 27,338 synthesised, 29,644 placed and routed; PE_COLS = 4 | [r01](runs/r01_tile_sizing.rst), r24 |
+| Top's own logic | about 16,000 cells (32,000 in the limits) | 22,559 synthesised, 34,894 placed and routed (clock tree, hold and port buffers included) | r24 |
+| SLVT share | at most 35% of cells | tile 5.4%, top 5.1%, whole macro 5.4% | `make vt-mix`, r24 |
+| Outline | 1.2:1, die area at most 194,215 um2 (top) and 6,174 um2 (tile) | 482.76 x 402.30 um (194,214 um2) and 78.57 um square (6,173.2 um2), frozen in `c09a044` | [r04](runs/r04_top_placement.rst), r24 |
+| Tile | square, 58% starting utilisation | 78.57 um square, 58.9% at the start with scan flops, 63.4% routed | `make utilisation`, r24 |
+| Channels | at most 10 um | 7.83 um | r16 |
+| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included, after the derate | skew judged without the derate on the shared trunk, as the architecture budgets it: 86.1 ps at SS, 64.9 at TT, 63.9 at FF (whole path 99.0, 74.6 and 72.1 ps); insertion at most 416.2 ps at SS (r19, without the ECO stage's clock balance: 110.0 ps judged at SS) | `make clock-insertion`, r24 |
+| Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098% on VDD and 0.090% on VSS; top 2.01% on VDD and 2.03% on VSS with the bump model of [r15](runs/r15_top_ir_trials.rst) | sign-off `ir`, r24 |
+| Idle power | at most 15% of full load | 13.08%: 11.90 mW idle against 90.94 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r24 |
+| Power at full load | none set | top 139.48 mW with the 16 tiles and SRAMs (SRAMs 118.87 mW; estimate), tile 3.35 mW, at TT | sign-off `power`, r24 |
+| Routing | no overflow, no router marker, no open or short | tile and top clean; the top's ECO reroute ended with 0 violations | sign-off `routing`, r24 |
+| DRC, LVS | clean | tile and top pass | sign-off `drc` and `lvs`, r24 |
+| Scan | full scan, chains shift | tile: one chain of 2,074 flops; top: 17 chains, 38,237 stages, every chain shifts | `make scan-shift`, r24 |
+| Reset | no control output unknown after reset | RTL and final netlists: pass | `make xprop`, r24 |
+| Abutment | link pins meet, link timed across the edge | 276 link pins meet; hand-off views: setup +96.9 ps at SS, hold +161.0 ps at FF; flat across two copies: setup +95.3 ps at SS, hold +158.1 ps at FF; pass at SS, TT and FF | `make abutment`, r24 |
+
+ASAP7 has no LVS deck: sign-off's LVS traces the GDS's metal to every pin.
+
+## Documents
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the tile's port
 budgets in [doc/budgets.rst](doc/budgets.rst), the review of the plan in
 [doc/design_review.rst](doc/design_review.rst), the tests and checks in
 [doc/verification.rst](doc/verification.rst), notes for the chip team in
-[doc/integration.rst](doc/integration.rst), and the runs in
+[doc/integration.rst](doc/integration.rst), the released views in
+[handoff/README.rst](handoff/README.rst), and the runs in
 [runs/runs.rst](runs/runs.rst).
 
-## Status
+## History
 
 The RTL was frozen at commit `e18cc1c`. A later RTL change needs a reason from
 a report, a review or a failing test, named in its commit message. Two such
@@ -26,78 +89,18 @@ assertions of `55fa7c5` (reasons in [r09](runs/r09_top_route_signoff.rst)),
 and the tiles' `scan_in` on the top's `scan_in[c]` ports (`be66042`, for
 r09's equivalence miss at the tiles' pins).
 
-The latest whole build is r23 ([runs/r23_clean_release.rst](runs/r23_clean_release.rst)):
-`make signoff NUM_THREADS=12 SIGNOFF_ARGS=--record` from a clean clone at
-`9913076`, from the RTL to GDS with the ECO stage's clock balance, the
-hand-off views, both whole sign-offs and the project's checks:
-
-- **Tile: SIGNOFF PASS**, 26 checks passed.
-- **Top: SIGNOFF FAIL** on `rebuilt` alone, 28 checks passed: four of the
-  committed hand-off SDCs differed from the rebuild in the order of the
-  SRAMs' two derate lines, which OpenSTA's `write_sdc` does not keep; the
-  Liberty, LEF and pin order equalled r22's committed files byte for byte.
-  Setup +23.6 ps and hold +6.4 ps over the `func`, `shift` and
-  `scan_enable` modes at SS, TT and FF, no pin over the slew limit, DRC,
-  LVS, IR drop and routing clean.
-- **Project checks: all pass**, clock-insertion among them (skew 86.1 ps
-  judged and 99.0 ps whole-path at SS, against 100 ps).
-
-`405ff19` writes those lines sorted, `adbca93` commits the hand-off SDCs
-that it wrote on r23's build, and the top's whole sign-off was run again on
-r23's build at `adbca93`: **SIGNOFF PASS**, 29 checks passed, `rebuilt`
-(11 of 11) among them, with the same figures; `runs/signoff.csv` is its
-record.
-
-Release 1.0 is not named yet: r23 is one clean `make signoff`, but of
-`9913076`, whose top failed `rebuilt` on the order of four lines. A clean
-`make signoff` of the commit that carries the fix is the release run (about
-four hours on this machine on 12 threads).
-
-r22 ([runs/r22_release_eco_balance.rst](runs/r22_release_eco_balance.rst))
-was the same flow resumed on r19's build; its results were lost with its
-machine before they were committed, and r23 repeats them. r21
+r23 ([runs/r23_clean_release.rst](runs/r23_clean_release.rst)) was the first
+clean `make signoff` with every check passing but one: the top failed
+`rebuilt` on the order of the SRAMs' two derate lines in four hand-off SDCs,
+which OpenSTA's `write_sdc` does not keep. `405ff19` writes them sorted and
+`adbca93` commits the SDCs so written; r24 is the clean build of the commit
+that carries the fix, and its figures equal r23's. r22
+([runs/r22_release_eco_balance.rst](runs/r22_release_eco_balance.rst)) was
+the same flow resumed on r19's build, r21
 ([runs/r21_clock_eco.rst](runs/r21_clock_eco.rst)) tried the clock balance
 in the ECO stage on copies of r19's routed top, and r19
 ([runs/r19_release_build.rst](runs/r19_release_build.rst)) was the last
 build without it.
-
-The figures below come from r23 (files of `9913076`) where the row names it,
-from r19 where it names r19 (`b48777e`), from r16 where it names r16, and
-otherwise from r12 (`63cb72a`). Figures at the top rest on the SRAMs'
-typical-only views and are estimates.
-
-## Targets and results
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | at least 63.0 MACs per cycle per PE column | 63.02 (252.06 MACs per cycle, 4 columns) | bench `workload`, r19 |
-| Block latency | at most 350 cycles | 344 | bench `workload`, r19 |
-| Bench | BENCH PASS in every run | tile 11 of 11, top 15 of 15 | r19 |
-| Coverage | 90% lines and branches | tile 100% and 100%, top 100% and 100% | r19 |
-| Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the same survivors as r16, none of which can be seen at the ports ([doc/verification.rst](doc/verification.rst)) | r19 |
-| Tile sign-off | SIGNOFF PASS | PASS, 26 checks passed, in a clean `make signoff` | [r23](runs/r23_clean_release.rst) |
-| Top sign-off | SIGNOFF PASS | in the clean `make signoff` of `9913076`: FAIL on `rebuilt` alone (order of the SRAMs' derate lines in four hand-off SDCs), 28 checks passed; second whole sign-off on the same build at `adbca93`: SIGNOFF PASS, 29 checks passed | [r23](runs/r23_clean_release.rst) |
-| Setup and hold, tile | no violation | setup +23.5 ps at SS, hold +11.9 ps (sign-off, all modes and corners) | r23 |
-| Setup and hold, top | no violation at any corner | with the tile's views: setup +23.6 ps, hold +6.4 ps over the `func`, `shift` and `scan_enable` modes at SS, TT and FF (r16: setup -32.1 ps at SS on 14 `link_out_data` ports) | sign-off `slack`, r23 |
-| Setup and hold, flat | no violation at any corner | setup +12.2 ps at SS, +168.0 ps at TT, +255.0 ps at FF; hold +27.9, +15.6 and +6.4 ps | `make flat-timing`, r23 |
-| Slew, top | at most 320 ps on every pin at every corner | no pin over in any mode or corner (r16: 11 pins over at SS, worst 459.5 ps) | sign-off `electrical`, r23 |
-| Views against flat timing | within 10 ps on interface paths | tile pins within 5.5 ps; top ports within 9.8 ps (setup at SS) at every corner | `make flat-timing`, r23 |
-| Tile size | about 23,000 cells (46,000 in the limits) | 27,338 synthesised, 29,644 routed; PE_COLS = 4 | [r01](runs/r01_tile_sizing.rst), r19 |
-| Top's own logic | about 16,000 cells (32,000 in the limits) | 22,559 synthesised, 34,422 logic cells routed | r19 |
-| SLVT share | at most 35% of cells | tile 5.4%, top 5.1%, whole macro 5.4% | `make vt-mix`, r23 |
-| Outline | 1.2:1, die area at most 194,215 um2 (top) and 6,174 um2 (tile) | 482.76 x 402.30 um (194,214 um2) and 78.57 um square (6,173.2 um2), frozen in `c09a044`; r12 was built at 491.18 x 409.32 um | [r04](runs/r04_top_placement.rst), r16 |
-| Tile | square, 58% starting utilisation | 78.57 um square, 58.9% at the start with scan flops, 63.4% routed | `make utilisation`, r23 |
-| Channels | at most 10 um | 7.83 um | r16 |
-| Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included, after the derate | skew judged without the derate on the shared trunk, as the architecture budgets it: 86.1 ps at SS, 64.9 at TT, 63.9 at FF (whole path 99.0, 74.6 and 72.1 ps); insertion at most 416.2 ps at SS: met at every corner (r19, without the ECO balance: 110.0 ps judged at SS) | `make clock-insertion`, r23 |
-| Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098% on VDD and 0.090% on VSS; top 2.01% on VDD and 2.03% on VSS with the bump model of [r15](runs/r15_top_ir_trials.rst) (r19); r23 passes at both levels, figures not copied out | sign-off `ir`, r19 and r23 |
-| Idle power | at most 15% of full load | 13.08%: 11.90 mW idle against 90.94 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r23 |
-| Routing | no overflow, no router marker, no open or short | tile and top clean; the top's ECO reroute ended with 0 violations | sign-off `routing`, r23 |
-| DRC, LVS | clean | tile and top pass | sign-off, r23 |
-| Scan | full scan, chains shift | tile: one chain of 2,074 flops; top: 17 chains, 38,237 stages, every chain shifts | `make scan-shift`, r23 |
-| Reset | no control output unknown after reset | RTL and final netlists: pass | `make xprop`, r23 |
-| Abutment | link pins meet, link timed across the edge | 276 link pins meet; hand-off views: setup +96.9 ps at SS, hold +161.0 ps at FF; flat across two copies: setup +95.3 ps at SS, hold +158.1 ps at FF; pass at SS, TT and FF | `make abutment`, r23 |
-
-ASAP7 has no LVS deck: sign-off's LVS traces the GDS's metal to every pin.
 
 ## Tools
 
@@ -136,6 +139,10 @@ each corner with port delays as numbers), runs `signoff run` at each level in
 three modes (`func`, `shift`, and `scan_enable`, which times `scan_en` itself
 at the shift period) and then the project's own checks, which sign-off does
 not make. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the build.
+`SIGNOFF_ARGS="--record --release"` applies sign-off's release bars as well,
+under which an open item fails; for release 1.0 they were run on r24's
+build after it, one `signoff run --release` a level (the two flags together
+have not been run).
 `make release-views` copies the top's LEF, Liberty, constraints and pin order
 into `handoff/`.
 
@@ -161,45 +168,43 @@ changes. `make pictures` redraws the placement pictures and the routed top's pic
 
 ## Closed and open
 
-Closed: scan chains stitched at both levels with each clk chain starting at
-its tile, the clock trees, routing, fill and GDS of both levels, `make
-signoff` from the RTL to GDS with the ECO stage, from a clean clone (r23),
-the tile's sign-off (SIGNOFF PASS, r23), the flat clock skew at every corner
-(r23: 86.1 ps judged at SS; the third attempt, the balance in the ECO stage
-on the routed extraction), the ECO reroute's wire stubs of r21 (the ECO
-stage writes its database before extraction, `67af653`; r23's top passes
-`lvs` and `routing`), the top's setup and hold at every mode and corner
-and its slew (r23, sign-off), flat setup and hold and the views against
-flat timing at the tile's pins and the top's ports (r23), the two-macro
-check flat across two copies and with the views (r23, `flow/pair_spef.py`),
-the tree stage's hold-buffer count (r19 and r20 gave 5,025 each from the same
-inputs on 12 threads: the same inputs and thread count repeat exactly;
-[r22](runs/r22_release_eco_balance.rst)), the top's IR drop, DRC and LVS,
-hand-off views with constraints by mode and corner and a pin order,
-committed under `handoff/`, the `scan_enable` sign-off mode, the project's
-checks with their self-tests, coverage in CI, both reviews' cases (S1 to S4
-in [doc/design_review.rst](doc/design_review.rst)), the notes for the chip
+Closed: release 1.0 (`dd22d09`), built by one clean `make signoff` (r24)
+with SIGNOFF PASS at both levels, `signoff run --release` passing at both
+levels and every project check passing; scan chains stitched at both levels
+with each clk chain starting at its tile, the clock trees, routing, fill
+and GDS of both levels, the ECO stage, the flat clock skew at every corner
+(86.1 ps judged at SS; the third attempt, the balance in the ECO stage on
+the routed extraction), the ECO reroute's wire stubs of r21 (the ECO stage
+writes its database before extraction, `67af653`), the top's setup and hold
+at every mode and corner and its slew, flat setup and hold and the views
+against flat timing at the tile's pins and the top's ports, the two-macro
+check flat across two copies and with the views (`flow/pair_spef.py`), the
+order of the hand-off SDCs' derate lines (`405ff19`, r23), repeatable
+builds (r24 on 12 threads repeated r23's views and pictures byte for byte),
+the top's IR drop, DRC and LVS, hand-off views with constraints by mode and
+corner and a pin order, committed under `handoff/` and equal to the
+rebuild, the `scan_enable` sign-off mode, the project's checks with their
+self-tests, coverage in CI, both reviews' cases (S1 to S4 in
+[doc/design_review.rst](doc/design_review.rst)), the notes for the chip
 team ([doc/integration.rst](doc/integration.rst)), and the RTL freeze with
-its outline.
+its outline. signoff/pending has no row.
 
-Open:
+Open, after release 1.0:
 
-- the top's SIGNOFF PASS in one clean `make signoff`: r23 at `9913076`
-  failed `rebuilt` alone on the order of four derate lines in the hand-off
-  SDCs; the generator is fixed (`405ff19`) and the SDCs renewed
-  (`adbca93`), and the second whole sign-off on r23's build at `adbca93`
-  gave SIGNOFF PASS; a clean `make signoff` of a commit that carries the
-  fix has not run;
-- release 1.0, which waits for that run;
-- `buffer_ports` leaves a top port without a buffer when every cell on its
-  wire is already a buffer (105 of the 256 `link_in_data` ports, 14 of the
-  17 `scan_in` ports): those ports meet a hold cell or a repair buffer
-  first. The views match flat timing on them within 10 ps (r23), but the
-  fix (a port buffer on those ports as well) is not in the flow;
+- `buffer_ports` leaves a top port without its buffer when every cell on
+  its wire is already a buffer (r24: 106 of the 256 `link_in_data` ports,
+  the 20 other link inputs, 14 of the 17 `scan_in` ports, `scan_en` and 22
+  `reg_rdata` outputs): those ports meet a hold cell or a repair buffer
+  first. The views match flat timing on them within 10 ps (r24). The fix is
+  in the flow as `caloundra_gemm_PORT_BUFFER_ALL = 1`, off by default:
+  trial r25 buffered all 163 at no cost at global route (setup -2.0 ps
+  against r24's -4.8 ps at that stage, hold +10.9 against +9.7 ps at FF, no
+  overflow), but it is not routed or signed off, and it changes the views,
+  so it waits for a later release;
 - the tile's 356 port buffers are HB3xp67 delay cells, as `buffer_ports`
   chose them; a trial with BUFx4f in their place matched the release tile
   at global route (r19) and was not routed;
-- the top's hold margin is +6.4 ps at FF (r23, sign-off), against +11.9 ps
+- the top's hold margin is +6.4 ps at FF (r24, sign-off), against +11.9 ps
   before the clock balance (r19): the balance moves the capture clock of
   many paths, and the ECO's hold repair aims at a 10 ps margin; flat timing
   inside a tile reads hold 4 to 6 ps worse than the tile alone, which this
@@ -207,4 +212,4 @@ Open:
 - kept as they are, with no design change: the B stream's valid and last,
   which travel through every tile unread (mutant survivors with no test that
   can reach them), and the top's registers without clock gates of their own,
-  whose idle power is within the limit (13.08%, r23, an estimate).
+  whose idle power is within the limit (13.08%, r24, an estimate).
