@@ -384,6 +384,77 @@ registers. It is asynchronous to ``clk``: the request crosses through a
 two-flop synchroniser that qualifies the held address and data, and the
 acknowledge and read data return the same way.
 
+Top clock gates
+~~~~~~~~~~~~~~~
+
+The top's registers on ``clk`` sit behind clock gates of their own, one for
+each group below, so that an idle macro clocks only the link and a few
+control registers. Each gate is the ``clock_gate`` wrapper (an ICG cell)
+with ``scan_en`` as its test enable, as in the tiles, so every gate is open
+in shift. Each enable is the condition under which the group loads, taken
+in the same cycle, so a gate opens for exactly the edge at which its group
+loads and needs no lead cycle. A group with a reset takes the core reset
+into its enable, so every cycle of a reset clocks it. A register that
+clears itself after a pulse (a valid, a flag, a strobe) is in its own
+group's enable, so the edge that clears it still arrives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 40 14
+
+   * - Gate
+     - Registers
+     - Enable
+     - Opens
+   * - ``u_link_port.capture_gate``
+     - link capture register (id, operand, buffer, index, data)
+     - ``link_in_valid``
+     - in the beat's cycle
+   * - ``u_operand_buffer.g_load[b].g_operand[o].written_gate``
+     - the index bitmap of buffer ``b``, operand ``o`` (256 bits)
+     - core reset, the buffer's clear, or a beat written to it
+     - in the beat's cycle
+   * - ``u_a_feed.feed_gate``, ``u_b_feed.feed_gate``
+     - launch and injection skew registers of the stream
+     - core reset, or a valid or last at the read side or in any stage
+     - in the cycle of the first read data
+   * - ``g_merge[c].u_merge.merge_gate``
+     - the merge pipeline, its counters, the adder and the flag and
+       ``block_written`` registers of column ``c``
+     - core reset, ``sum_valid``, a valid in any stage, or a flag or
+       ``block_written`` still high
+     - in the cycle of the first group sum
+   * - ``u_result_port.result_gate``
+     - slots, head and block counters
+     - core reset, a ``block_written`` of any column, a finished block not
+       yet read out, a slot capture, or ``block_read_out`` high
+     - in the cycle of the first ``block_written``
+   * - ``u_sequencer.sequencer_gate``
+     - block order, read addressing, side band and tile clock enables
+     - core reset, a block start, an active read, the side band high, a
+       start in the delay line, a busy column, a tile enable high, a buffer
+       fill, ``block_read_out`` or a ``block_written``
+     - in the cycle of the start or the fill
+   * - ``u_register_port.control_gate``
+     - ID, CONTROL and FORMAT registers, the held access fields and the
+       core read data
+     - core reset, an access start, or the access cycle
+     - in the cycle after the synchronised request
+
+The link's repeat register and ``capture_valid`` take every beat, as the
+link requires, and stay on the ungated clock. So do the reset
+synchronisers, the register port's synchronisers, handshake and flags, the
+buffer states, counts and overrun, the SRAM clock pins and the registers
+that serve only assertions, which synthesis removes.
+
+The gates are placed beside the trunk, each with a tap of its own fed from
+the row buffer nearest its group, and the tree builder grows each group's
+tree from its gate's output. The balance treats a gate's tap as a group, so
+the gated registers are brought to the same arrival as the rest, within the
+insertion and skew limits above. The enable is timed at the gate's clock
+pin, which is clocked earlier than its registers by the gate and its tree,
+so its path has a little less than one period.
+
 Resets
 ------
 
