@@ -200,3 +200,162 @@ design.
        their hand-off views across the link at SS, TT and FF and again
        flat with the pair's own link wires (r23: views setup +96.9 ps at
        SS and hold +161.0 ps at FF; flat +95.3 ps and +158.1 ps)
+
+Review of the top's clock gates
+-------------------------------
+
+The plan for the top's clock gates (specification, top clock gates) was
+read against the specification and the RTL before the gates' RTL was
+written, by a reviewer who had no part in the plan. Each case was worked
+cycle by cycle from the RTL's registers. The reviewer also ran the eleven
+bench runs of the ungated RTL with a monitor of its own that reports every
+edge at which a group's registers change while the planned enable is low.
+Before the RTL, the plan was corrected for each finding, or the run that
+measures it was named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Case worked
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - First beat after idle: ``link_in_valid`` is the capture register's
+       exact load condition, and the register has no reset.
+     - none
+     - none needed
+     - every bench run; the monitor found no missed edge
+   * - G2
+     - ``link_in_valid`` comes straight from a port with a 500 ps input
+       budget, and the gate's clock pin is early by the gate and its tree,
+       so this enable has about half a period, less that lead and the wire
+       from the west pins to the trunk.
+     - serious
+     - The specification states this budget. The gate stays beside the
+       trunk, as planned, and the enable path is read at every stage; the
+       gate moves beside its registers if the path does not meet.
+     - top setup at SS through the clock tree and global route stages, and
+       ``make flat-timing``
+   * - G3
+     - The bitmap loads in the cycle after the beat (with ``write_valid``),
+       not in the beat's cycle. An enable built from the link's valid would
+       lose the bit, and a repeated index, which the bench sends, would then
+       count twice.
+     - minor
+     - The table's opening cycle corrected; the enable is ``write_enable``.
+     - ``workload``, ``fill_order``, ``formats``
+   * - G4
+     - First read data after a start: ``read_valid`` opens the feed in the
+       cycle of the first data, and the stream drains while any stage holds
+       a valid or last.
+     - none
+     - none needed
+     - ``workload``
+   * - G5
+     - The merge pipeline, the adder stages and the flags drain on the
+       stage valids and the flags' own terms.
+     - none
+     - none needed
+     - ``workload``, ``numerics``
+   * - G6
+     - The unsent-result counters count ``block_sent`` long after the merge
+       pipeline has emptied. Behind the merge gate they would miss a
+       decrement and the assertion would fire in ``workload``.
+     - minor
+     - Named as ungated, with ``upper_word`` and ``check_start``.
+     - ``workload``, ``backpressure``, ``result_hold`` with the assertions
+       active
+   * - G7
+     - The result gate's enable covers every slot, head and counter change.
+     - none
+     - none needed
+     - ``backpressure``, ``result_hold``
+   * - G8
+     - The sequencer's enable covers fills, starts, reads, the delay line,
+       the column drain and every ``clk_en``.
+     - none
+     - none needed
+     - ``workload``, ``fill_order``, ``reset_core``
+   * - G9
+     - The sequencer's longest enable term, ``buffer_fill``, runs through
+       the 512-to-1 bitmap select.
+     - minor
+     - Kept, since it is exact; the path is read at every stage.
+     - top setup at SS from the clock tree stage on
+   * - G10
+     - The held access fields load in the first cycle of the synchronised
+       request, not the cycle after.
+     - minor
+     - The table's opening cycle corrected.
+     - ``registers``, ``reset_reg``
+   * - G11
+     - A core reset in the middle of a block: every gate takes the core
+       reset into its enable, so every group is reset.
+     - none
+     - none needed
+     - ``reset_core``
+   * - G12
+     - Power-up before any reset, four-state: the enables are unknown until
+       the reset synchronisers flush, then the reset term opens every gate.
+     - none
+     - none needed
+     - ``make xprop`` on the RTL and the final netlist
+   * - G13
+     - Scan shift opens every gate through its test enable. Capture uses
+       the functional enables of the shifted-in state.
+     - none
+     - none needed
+     - ``make scan-shift``
+   * - G14
+     - The clock scripts walked up the tree only through a pin ``A``, so
+       the balance would skip gated registers and the ECO would stop.
+     - serious
+     - Every walk steps through a gate's ``CLK``; each gate has a tap of its
+       own and the tree builder grows a tree under its output.
+     - the tree stage's balance report (one group per gate) and ``make
+       clock-insertion``
+   * - G15
+     - Beside the trunk, every enable loses the gate's lead and travels
+       from its group to the trunk, in channels already full of clock
+       cells.
+     - serious
+     - Placement kept as planned; the enables and the channels' density
+       are read at placement and global route, and the gates move to the
+       root of their groups' trees if either fails.
+     - top setup at SS and the utilisation check
+   * - G16
+     - A gate adds its delay to the unshared clock of every pair with a
+       gated register on one side, against 86.1 ps of judged skew (r24).
+     - minor
+     - none in the plan; measured
+     - ``make clock-insertion`` and ``make flat-timing`` at every corner
+   * - G17
+     - ``read_buffer`` in the operand buffer was in no group and not named
+       as ungated.
+     - minor
+     - Named as ungated.
+     - ``workload``
+   * - G18
+     - The link repeat register stays ungated because it has no reset and
+       its path already uses the link budget, not because every cycle must
+       load.
+     - none
+     - Reasons corrected.
+     - ``make xprop``, ``make abutment``
+   * - G19
+     - No gate changes a port value, and the bench needs no change. A gate
+       held open changes only power, so such mutants survive.
+     - minor
+     - Listed as survivors that no port-level test can reach.
+     - sign-off ``mutants`` and ``make idle-power``
+   * - G20
+     - Data fields that loaded on every cycle (feed data, merge stage
+       fields) change with the planned enable low. Nothing reads them
+       without a valid.
+     - minor
+     - The specification says they are don't-care while their valid is low
+       and names the qualifiers.
+     - every bench run

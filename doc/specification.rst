@@ -391,12 +391,19 @@ The top's registers on ``clk`` sit behind clock gates of their own, one for
 each group below, so that an idle macro clocks only the link and a few
 control registers. Each gate is the ``clock_gate`` wrapper (an ICG cell)
 with ``scan_en`` as its test enable, as in the tiles, so every gate is open
-in shift. Each enable is the condition under which the group loads, taken
-in the same cycle, so a gate opens for exactly the edge at which its group
-loads and needs no lead cycle. A group with a reset takes the core reset
-into its enable, so every cycle of a reset clocks it. A register that
-clears itself after a pulse (a valid, a flag, a strobe) is in its own
-group's enable, so the edge that clears it still arrives.
+in shift. Each enable is the condition under which the group's control
+state and valid-qualified fields load, taken in the same cycle, so a gate
+opens for exactly the edge at which its group loads and needs no lead
+cycle. A group with a reset takes the core reset into its enable, so every
+cycle of a reset clocks it. A register that clears itself after a pulse (a
+valid, a flag, a strobe) is in its own group's enable, so the edge that
+clears it still arrives. Data fields that used to load on every cycle (the
+feeds' launch and skew data, the merge stages' result, value and memory
+data) are don't-care while their stage's valid is low, and hold their last
+value under a closed gate. Every consumer qualifies them by a valid: the
+tiles use stream data only with ``a_in_valid``, and the merge unit's
+memory read, upper half, write and flags are all qualified by a stage
+valid.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +420,8 @@ group's enable, so the edge that clears it still arrives.
    * - ``u_operand_buffer.g_load[b].g_operand[o].written_gate``
      - the index bitmap of buffer ``b``, operand ``o`` (256 bits)
      - core reset, the buffer's clear, or a beat written to it
-     - in the beat's cycle
+       (``write_enable``)
+     - in the cycle after the beat, with ``write_valid``
    * - ``u_a_feed.feed_gate``, ``u_b_feed.feed_gate``
      - launch and injection skew registers of the stream
      - core reset, or a valid or last at the read side or in any stage
@@ -439,13 +447,19 @@ group's enable, so the edge that clears it still arrives.
      - ID, CONTROL and FORMAT registers, the held access fields and the
        core read data
      - core reset, an access start, or the access cycle
-     - in the cycle after the synchronised request
+     - in the first cycle of the synchronised request
 
-The link's repeat register and ``capture_valid`` take every beat, as the
-link requires, and stay on the ungated clock. So do the reset
+The link's repeat register stays on the ungated clock. It has no reset,
+so gated header fields would stay unknown until the first beat, and its
+data already crosses the die under the 500 ps budget, which leaves no room
+for an enable from ``link_in_valid``. ``capture_valid``, the reset
 synchronisers, the register port's synchronisers, handshake and flags, the
-buffer states, counts and overrun, the SRAM clock pins and the registers
-that serve only assertions, which synthesis removes.
+buffer states, counts and overrun and the read data select
+(``read_buffer``) stay ungated too, because each can change in a cycle in
+which the gates around it are shut. So do the SRAM clock pins and the
+registers that serve only assertions (the merge units' unsent-result
+counters, ``upper_word`` and every ``check_start``), which synthesis
+removes.
 
 The gates are placed beside the trunk, each with a tap of its own fed from
 the row buffer nearest its group, and the tree builder grows each group's
@@ -453,7 +467,10 @@ tree from its gate's output. The balance treats a gate's tap as a group, so
 the gated registers are brought to the same arrival as the rest, within the
 insertion and skew limits above. The enable is timed at the gate's clock
 pin, which is clocked earlier than its registers by the gate and its tree,
-so its path has a little less than one period.
+and it travels from its group to the trunk. The
+enable from ``link_in_valid`` has the least room: the period less the
+500 ps input budget, the uncertainty, the gate's lead and the wire from
+the west pins to the trunk.
 
 Resets
 ------
