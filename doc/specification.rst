@@ -349,7 +349,9 @@ in the channels, to the 16 tile clock pins, the SRAM clock pins and the
 top's flops. Inside each tile every flop sits behind the tile's root clock
 gate, whose enable is ``clk_en`` OR ``rst``. The sequencer raises a tile's
 ``clk_en`` before the first operand of a block reaches it and lowers it after
-the column's chain has drained, so an idle macro clocks only its top.
+the column's chain has drained. The top's own registers sit behind gates
+of their own (below), so an idle macro clocks only its link and a few
+control registers.
 
 The insertion delay from the ``clk`` pin to any flop must be at most 595 ps
 after the 5% late derate at every corner, so the nominal insertion at SS may
@@ -485,9 +487,9 @@ once, and their root gate stays open during a reset.
 Scan
 ----
 
-Every flop is an SDFH scan flop, and each tile's root clock gate takes
-``scan_en`` as its test enable. The chains are stitched by location after
-global placement. The tile has one chain from ``scan_in`` to ``scan_out``.
+Every flop is an SDFH scan flop, and each tile's root clock gate and each
+of the top's clock gates take ``scan_en`` as their test enable. The chains
+are stitched by location after global placement. The tile has one chain from ``scan_in`` to ``scan_out``.
 The top has chains 0 to 15 on ``clk``, chain c entering tile c (4r + c)
 at its ``scan_in``, which the RTL connects to ``scan_in[c]``, and running
 from the tile's ``scan_out`` through an even share of the top's flops, and
@@ -520,3 +522,11 @@ Changes since the freeze:
   connects ``scan_in[c]`` to tile c, and the stitcher starts chain c at its
   tile and continues from the tile's ``scan_out`` through the top's flops.
   No functional output changes.
+- The top's clock gates (release 1.0's idle power, r24: 11.90 mW idle
+  against 90.94 mW at full load, 13.08%, with every top register clocked
+  on every cycle). Each register group of the top sits behind a clock
+  gate whose enable is the group's load condition, as the section on the
+  top's clock gates gives. The link capture register and the operand
+  feeds' data registers now load only while their gate is open, so their
+  contents between beats differ from before. The ports' function is
+  unchanged, and the testbench passes as it stands.

@@ -84,6 +84,7 @@ module caloundra_gemm (
     .clk             (clk),
     .handshake_reset (handshake_reset),
     .core_reset      (core_reset),
+    .scan_en         (scan_en),
     .id              (id),
     .id_valid        (id_valid),
     .run             (run),
@@ -107,6 +108,7 @@ module caloundra_gemm (
   link_port u_link_port (
     .clk              (clk),
     .rst              (core_reset),
+    .scan_en          (scan_en),
     .link_in_valid    (link_in_valid),
     .link_in_id       (link_in_id),
     .link_in_operand  (link_in_operand),
@@ -142,6 +144,7 @@ module caloundra_gemm (
   operand_buffer u_operand_buffer (
     .clk           (clk),
     .rst           (core_reset),
+    .scan_en       (scan_en),
     .write_valid   (write_valid),
     .write_operand (write_operand),
     .write_buffer  (write_buffer),
@@ -173,6 +176,7 @@ module caloundra_gemm (
   sequencer u_sequencer (
     .clk            (clk),
     .rst            (core_reset),
+    .scan_en        (scan_en),
     .run            (run),
     .format         (format),
     .buffer_full    (buffer_full),
@@ -205,6 +209,7 @@ module caloundra_gemm (
   operand_feed u_a_feed (
     .clk         (clk),
     .rst         (core_reset),
+    .scan_en     (scan_en),
     .read_data   (a_read_data),
     .read_valid  (data_valid),
     .read_last   (data_last),
@@ -218,6 +223,7 @@ module caloundra_gemm (
   operand_feed u_b_feed (
     .clk         (clk),
     .rst         (core_reset),
+    .scan_en     (scan_en),
     .read_data   (b_read_data),
     .read_valid  (data_valid),
     .read_last   (data_last),
@@ -316,6 +322,7 @@ module caloundra_gemm (
     merge_unit u_merge (
       .clk            (clk),
       .rst            (core_reset),
+      .scan_en        (scan_en),
       .sum_valid      (sum_valid[4][c]),
       .sum_hops       (sum_hops[4][c]),
       .sum_index      (sum_index[4][c]),
@@ -338,6 +345,7 @@ module caloundra_gemm (
   result_port u_result_port (
     .clk            (clk),
     .rst            (core_reset),
+    .scan_en        (scan_en),
     .block_written  (block_written),
     .read_request   (read_request),
     .read_address   (result_read_address),

@@ -2,6 +2,7 @@
 module merge_unit (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        sum_valid,
   input  logic [1:0]  sum_hops,
   input  logic [3:0]  sum_index,
@@ -19,13 +20,15 @@ module merge_unit (
   output logic        block_written
 );
 
+  logic merge_clk;
+
   // GROUP AND BLOCK COUNT
 
   logic [5:0] word_count;
   logic [1:0] group_count;
   logic       block_half;  // result memory half of the block being merged
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (rst) begin
       word_count <= 6'd0;
       group_count <= 2'd0;
@@ -51,7 +54,7 @@ module merge_unit (
   logic        input_last;
   logic        input_half;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (rst) begin
       input_valid <= 1'b0;
       input_result <= 6'd0;
@@ -109,7 +112,7 @@ module merge_unit (
   logic        read_stage_last;
   logic        read_stage_half;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (rst) begin
       read_stage_valid <= 1'b0;
       read_stage_result <= 6'd0;
@@ -141,7 +144,7 @@ module merge_unit (
   logic        operand_half;
   logic [63:0] memory_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (rst) begin
       operand_valid <= 1'b0;
       operand_result <= 6'd0;
@@ -161,7 +164,7 @@ module merge_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     memory_data <= read_data;
   end
 
@@ -170,7 +173,7 @@ module merge_unit (
 
   assign keep_upper = operand_valid && !operand_first && !operand_result[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (rst) begin
       upper_result <= 32'd0;
     end else if (keep_upper) begin
@@ -199,7 +202,7 @@ module merge_unit (
   logic        merged_underflow;
 
   fp32_adder adder (
-    .clk       (clk),
+    .clk       (merge_clk),
     .rst       (rst),
     .a         (stored_result),
     .b         (operand_value),
@@ -215,7 +218,7 @@ module merge_unit (
   logic [5:0] stage_result [3];
   logic [1:0] stage_flags [3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (rst) begin
       stage_valid <= 3'd0;
       stage_last <= 3'd0;
@@ -262,7 +265,7 @@ module merge_unit (
   assign merged_nan = (merged[30:23] == 8'hff) && (merged[22:0] != 23'd0);
   assign merged_inf = (merged[30:23] == 8'hff) && (merged[22:0] == 23'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (rst) begin
       flag_nan <= 1'b0;
       flag_inf <= 1'b0;
@@ -286,6 +289,20 @@ module merge_unit (
     .clk      (clk),
     .reset    (rst),
     .checking (checking)
+  );
+
+  // CLOCK GATE
+  // Open from the first group sum until the last flag and block_written have cleared.
+  logic merge_busy;
+
+  assign merge_busy = rst | sum_valid | input_valid | read_stage_valid | operand_valid | (|stage_valid)
+                      | flag_nan | flag_inf | flag_overflow | flag_underflow | block_written;
+
+  clock_gate merge_gate (
+    .clk         (clk),
+    .enable      (merge_busy),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
   );
 
   // UNSENT RESULT CHECK

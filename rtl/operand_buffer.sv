@@ -2,6 +2,7 @@
 module operand_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         write_valid,
   input  logic         write_operand,
@@ -62,14 +63,27 @@ module operand_buffer (
     for (genvar o = 0; o < 2; o++) begin : g_operand
       assign write_enable[b][o] = accept[b] & (write_operand == o);
 
-      always_ff @(posedge clk) begin
+      logic written_clk;
+
+      clock_gate written_gate (
+        .clk         (clk),
+        .enable      (rst | clear[b] | write_enable[b][o]),
+        .test_enable (scan_en),
+        .gated_clk   (written_clk)
+      );
+
+      logic [255:0] written_bits;
+
+      always_ff @(posedge written_clk) begin
         if (rst | clear[b]) begin
-          written[b][o] <= '0;
+          written_bits <= '0;
         end
         else if (write_enable[b][o]) begin
-          written[b][o][write_index] <= 1'b1;
+          written_bits[write_index] <= 1'b1;
         end
       end
+
+      assign written[b][o] = written_bits;
     end
 
     always_ff @(posedge clk) begin

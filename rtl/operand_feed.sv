@@ -2,6 +2,7 @@
 module operand_feed (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [255:0] read_data,
   input  logic         read_valid,
@@ -14,13 +15,24 @@ module operand_feed (
   output logic [7:0]   lane_format
 );
 
-  // LAUNCH REGISTER
+  // CLOCK GATE
+  // Open while a valid or last is at the read side or in any stage, so the stream drains.
   logic [255:0] launch_data;
   logic         launch_valid;
   logic         launch_last;
   logic [1:0]   launch_format;
+  logic [3:1]   stage_busy;
+  logic         feed_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate feed_gate (
+    .clk         (clk),
+    .enable      (rst | read_valid | read_last | launch_valid | launch_last | (|stage_busy)),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  // LAUNCH REGISTER
+  always_ff @(posedge feed_clk) begin
     if (rst) begin
       launch_valid <= 1'b0;
       launch_last <= 1'b0;
@@ -31,7 +43,7 @@ module operand_feed (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge feed_clk) begin
     launch_data <= read_data;
     launch_format <= read_format;
   end
@@ -52,7 +64,7 @@ module operand_feed (
       logic        skew_last [1:n];
       logic [1:0]  skew_format [1:n];
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge feed_clk) begin
         if (rst) begin
           for (int stage = 1; stage <= n; stage++) begin
             skew_valid[stage] <= 1'b0;
@@ -69,12 +81,19 @@ module operand_feed (
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge feed_clk) begin
         skew_data[1] <= launch_data[64*n+63:64*n];
         skew_format[1] <= launch_format;
         for (int stage = 2; stage <= n; stage++) begin
           skew_data[stage] <= skew_data[stage-1];
           skew_format[stage] <= skew_format[stage-1];
+        end
+      end
+
+      always_comb begin
+        stage_busy[n] = 1'b0;
+        for (int stage = 1; stage <= n; stage++) begin
+          stage_busy[n] = stage_busy[n] | skew_valid[stage] | skew_last[stage];
         end
       end
 

@@ -12,6 +12,7 @@ module register_port (
   input  logic        clk,
   input  logic        handshake_reset,   // reg_rst_n synchronised to clk
   input  logic        core_reset,
+  input  logic        scan_en,
 
   output logic [8:0]  id,
   output logic        id_valid,
@@ -92,8 +93,20 @@ module register_port (
     end
   end
 
+  // CONTROL CLOCK GATE
+  // The access fields, the read data and the ID, CONTROL and FORMAT registers change only in a
+  // core reset, an access start or the access cycle.
+  logic control_clk;
+
+  clock_gate control_gate (
+    .clk         (clk),
+    .enable      (core_reset | access_start | access_do),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // The request has been stable for two cycles here, which qualifies the held fields.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (access_start) begin
       access_write <= port_write;
       access_address <= port_address;
@@ -101,7 +114,7 @@ module register_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (access_do) begin
       core_rdata <= read_value;
     end
@@ -115,7 +128,7 @@ module register_port (
 
   assign write_strobe = access_do & access_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (core_reset) begin
       id <= 9'd0;
       id_valid <= 1'b0;

@@ -2,6 +2,7 @@
 module result_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [3:0]   block_written,
   output logic [3:0]   read_request,
   output logic [23:0]  read_address,
@@ -24,11 +25,13 @@ module result_port (
   logic [5:0] head_beat;
   logic       head_half;
 
+  logic       result_clk;
+
   assign block_ready = (finished[0] != 2'd0) && (finished[1] != 2'd0) && (finished[2] != 2'd0) && (finished[3] != 2'd0);
   assign transfer = res_valid && res_ready;
   assign block_done = transfer && (head_beat == 6'd63);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (rst) begin
       for (int c = 0; c < 4; c++) begin
         finished[c] <= 2'd0;
@@ -93,7 +96,7 @@ module result_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (rst) begin
       slot_beat[0] <= 6'd0;
       slot_beat[1] <= 6'd1;
@@ -144,13 +147,27 @@ module result_port (
     end
   end
 
-  // PORT
+  // CLOCK GATE
+  // Open while any column holds a finished block, and for the edges that clear a capture or
+  // block_read_out.
+  logic result_busy;
 
+  assign result_busy = rst | (|block_written) | (finished[0] != 2'd0) | (finished[1] != 2'd0)
+                       | (finished[2] != 2'd0) | (finished[3] != 2'd0) | (|slot_capture) | block_read_out;
+
+  clock_gate result_gate (
+    .clk         (clk),
+    .enable      (result_busy),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  // PORT
   assign res_valid = block_ready && slot_full[head_slot];
   assign res_last = head_beat == 6'd63;
   assign res_data = slot_data[head_slot];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (rst) begin
       head_beat <= 6'd0;
       head_half <= 1'b0;

@@ -2,6 +2,7 @@
 module sequencer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        run,
   input  logic [7:0]  format,            // A and B codes of buffer 0 in [3:0], of buffer 1 in [7:4]
@@ -31,6 +32,7 @@ module sequencer (
   logic [1:0] block_a_format;
   logic [1:0] block_b_format;
   logic       free;
+  logic       sequencer_clk;
 
   // BLOCK START
   // The buffer is released in the swap cycle after K-step 255, one cycle after its last read,
@@ -43,7 +45,7 @@ module sequencer (
   // Blocks run in the order in which their buffers became full. Only one beat is written a
   // cycle, so the two buffers never fill together, and a buffer that fills while the other
   // waits full queues behind it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (rst) begin
       next_buffer <= 1'b0;
     end
@@ -58,7 +60,7 @@ module sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (rst) begin
       unread_blocks <= 2'd0;
     end
@@ -70,7 +72,7 @@ module sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (start) begin
       block_a_format <= next_buffer ? format[5:4] : format[1:0];
       block_b_format <= next_buffer ? format[7:6] : format[3:2];
@@ -109,7 +111,7 @@ module sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (rst) begin
       read_active <= 1'b0;
       read_idle <= 1'b0;
@@ -123,14 +125,14 @@ module sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     read_address <= address_next;
     read_buffer <= buffer_next;
   end
 
   // SIDE BAND
   // Delayed by one cycle to line up with the memory read data.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (rst) begin
       data_valid <= 1'b0;
       data_last <= 1'b0;
@@ -141,7 +143,7 @@ module sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     data_a_format <= block_a_format;
     data_b_format <= block_b_format;
   end
@@ -156,7 +158,7 @@ module sequencer (
   logic [2:0] column_hold [4];
   logic [3:0] column_busy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (rst) begin
       start_delay <= 6'd0;
     end
@@ -166,7 +168,7 @@ module sequencer (
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_column
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sequencer_clk) begin
       if (rst) begin
         column_blocks[c] <= 2'd0;
       end
@@ -178,7 +180,7 @@ module sequencer (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sequencer_clk) begin
       if (rst) begin
         column_hold[c] <= DRAIN_CYCLES;
       end
@@ -204,7 +206,7 @@ module sequencer (
         assign rise = start_delay[r+c-1];
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge sequencer_clk) begin
         if (rst) begin
           clk_en[4*r+c] <= 1'b1;
         end
@@ -214,6 +216,21 @@ module sequencer (
       end
     end
   end
+
+  // CLOCK GATE
+  // Open from a buffer fill or a block start until the reads, the delay line, the columns and the
+  // tile enables have all gone idle.
+  logic sequencer_busy;
+
+  assign sequencer_busy = rst | start | (|buffer_fill) | read_active | data_valid | data_last | (|start_delay)
+                          | (|column_busy) | (|clk_en) | block_read_out | (|block_written);
+
+  clock_gate sequencer_gate (
+    .clk         (clk),
+    .enable      (sequencer_busy),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
 
   // ASSERTIONS
   // The beat that fills a buffer of an idle array, with no other buffer waiting full, is on
