@@ -153,17 +153,20 @@ $(IDLE)/activity/whole.saif: $(IDLE)/run/counts/done flow/power_activity.py
 power_activities = $(IDLE)/activity/full.saif $(IDLE)/activity/idle.saif $(IDLE)/activity/whole.saif
 
 # POWER
-idle_power = DESIGN=caloundra_gemm TILE_DESIGN=gemm_tile TILE_COPIES=16 \
+# Both power scripts read the same design and windows (flow/power_load.tcl).
+power_script = DESIGN=caloundra_gemm TILE_DESIGN=gemm_tile TILE_COPIES=16 \
   TILE_NETLIST=$(IDLE)/netlists/gemm_tile.v TOP_NETLIST=$(IDLE)/netlists/caloundra_gemm.v \
   TILE_SPEF=$(POWER_TILE_SPEF) TOP_SPEF=$(POWER_TOP_SPEF) SDC_FUNC=constraints/caloundra_gemm_func.sdc \
   LIBERTY="$(power_liberty) $(memory_libs)" SAIF_SCOPE=power_trace/bench/dut \
-  FULL_SAIF=$(1) IDLE_SAIF=$(2) WHOLE_SAIF=$(3) MAX_IDLE_PCT=$(MAX_IDLE_PCT) MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT) \
-  $(OPENSTA) -no_splash -exit flow/idle_power.tcl
+  FULL_SAIF=$(2) IDLE_SAIF=$(3) WHOLE_SAIF=$(4) MAX_IDLE_PCT=$(MAX_IDLE_PCT) MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT) \
+  $(OPENSTA) -no_splash -exit flow/$(1).tcl
+idle_power = $(call power_script,idle_power,$(1),$(2),$(3))
+power_windows = echo "windows (ns): full load $(call figure,workload_start_ns) to $(call figure,workload_end_ns)," \
+  "idle $(call figure,idle_start_ns) to $(call figure,idle_end_ns)"
 
 .PHONY: idle-power idle-power-selftest
 idle-power: $(power_activities)
-	{ echo "windows (ns): full load $(call figure,workload_start_ns) to $(call figure,workload_end_ns)," \
-	    "idle $(call figure,idle_start_ns) to $(call figure,idle_end_ns)"; \
+	{ $(power_windows); \
 	  $(call idle_power,$(IDLE)/activity/full.saif,$(IDLE)/activity/idle.saif,$(IDLE)/activity/whole.saif) 2>&1 \
 	    | grep -v '^Warning'; } | tee $(POWER)/idle_power.rpt
 	tail -n 1 $(POWER)/idle_power.rpt | grep -q '^idle-power: PASS'
@@ -174,3 +177,19 @@ idle-power-selftest: $(power_activities)
 	$(call expect_failure,$(call idle_power,$(IDLE)/activity/idle.saif,$(IDLE)/activity/full.saif,),$(POWER)/selftest/idle_power_swapped.log,idle-power,idle power is .* above $(MAX_IDLE_PCT)%)
 	$(call expect_failure,$(call idle_power,$(IDLE)/activity/full.saif,$(POWER)/selftest/missing.saif,),$(POWER)/selftest/idle_power_missing.log,idle-power,no idle activity)
 	echo "idle-power-selftest: PASS"
+
+# POWER BREAKDOWN
+# The idle-power windows by clock tree, unit and tile, on the same activity files.
+power_breakdown = $(call power_script,power_breakdown,$(1),$(2),$(3))
+
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown: $(power_activities)
+	{ $(power_windows); \
+	  $(call power_breakdown,$(IDLE)/activity/full.saif,$(IDLE)/activity/idle.saif,$(IDLE)/activity/whole.saif) 2>&1 \
+	    | grep -v '^Warning'; } | tee $(POWER)/power_breakdown.rpt
+	tail -n 1 $(POWER)/power_breakdown.rpt | grep -q '^power-breakdown: PASS'
+
+power-breakdown-selftest: $(power_activities)
+	mkdir -p $(POWER)/selftest
+	$(call expect_failure,$(call power_breakdown,$(IDLE)/activity/full.saif,$(POWER)/selftest/missing.saif,),$(POWER)/selftest/power_breakdown_missing.log,power-breakdown,no idle activity)
+	echo "power-breakdown-selftest: PASS"
