@@ -234,11 +234,9 @@ measures it was named.
        so this enable has about half a period, less that lead and the wire
        from the west pins to the trunk.
      - serious
-     - The specification states this budget. The gate stays beside the
-       trunk, as planned, and the enable path is read at every stage; the
-       gate moves beside its registers if the path does not meet.
-     - top setup at SS through the clock tree and global route stages, and
-       ``make flat-timing``
+     - The specification states this budget; the gate stays beside the
+       trunk (G15).
+     - top setup at SS at the tree stage (r28)
    * - G3
      - The bitmap loads in the cycle after the beat (with ``write_valid``),
        not in the beat's cycle. An enable built from the link's valid would
@@ -283,8 +281,10 @@ measures it was named.
      - The sequencer's longest enable term, ``buffer_fill``, runs through
        the 512-to-1 bitmap select.
      - minor
-     - Kept, since it is exact; the path is read at every stage.
-     - top setup at SS from the clock tree stage on
+     - The enable took ``buffer_fill`` at first and missed by 82.8 ps at
+       the tree stage (r28). It now takes the link's ``write_valid``, a
+       superset that passes no bitmap.
+     - top setup at SS at the tree stage (r28)
    * - G10
      - The held access fields load in the first cycle of the synchronised
        request, not the cycle after.
@@ -322,9 +322,11 @@ measures it was named.
        from its group to the trunk, in channels already full of clock
        cells.
      - serious
-     - Placement kept as planned; the enables and the channels' density
-       are read at placement and global route, and the gates move to the
-       root of their groups' trees if either fails.
+     - Kept beside the trunk. Gates at the middle of their registers, fed
+       by an unbuffered wire from their taps, set the flops' target arrival
+       to 623.9 ps at the tree stage (r28), beyond the insertion limit; the
+       one enable that missed beside the trunk was mended at its source
+       (G9).
      - top setup at SS and the utilisation check
    * - G16
      - A gate adds its delay to the unshared clock of every pair with a

@@ -441,10 +441,10 @@ valid.
      - in the cycle of the first ``block_written``
    * - ``u_sequencer.sequencer_gate``
      - block order, read addressing, side band and tile clock enables
-     - core reset, a block start, an active read, the side band high, a
-       start in the delay line, a busy column, a tile enable high, a buffer
-       fill, ``block_read_out`` or a ``block_written``
-     - in the cycle of the start or the fill
+     - core reset, a block start, a beat for the buffers (``write_valid``),
+       an active read, the side band high, a start in the delay line, a busy
+       column, a tile enable high, ``block_read_out`` or a ``block_written``
+     - in the cycle of the start or the beat
    * - ``u_register_port.control_gate``
      - ID, CONTROL and FORMAT registers, the held access fields and the
        core read data
@@ -469,10 +469,12 @@ tree from its gate's output. The balance treats a gate's tap as a group, so
 the gated registers are brought to the same arrival as the rest, within the
 insertion and skew limits above. The enable is timed at the gate's clock
 pin, which is clocked earlier than its registers by the gate and its tree,
-and it travels from its group to the trunk. The
-enable from ``link_in_valid`` has the least room: the period less the
-500 ps input budget, the uncertainty, the gate's lead and the wire from
-the west pins to the trunk.
+and it travels from its group to the trunk. The sequencer's enable takes
+the link's ``write_valid`` rather than ``buffer_fill``, whose path through
+the written bitmaps left the enable 82.8 ps short at the tree stage (r28).
+Gates at the middle of their registers instead, with an unbuffered wire
+from the tap, set the flops' target arrival to 623.9 ps (r28), which the
+insertion limit does not allow.
 
 Resets
 ------
@@ -489,7 +491,9 @@ Scan
 
 Every flop is an SDFH scan flop, and each tile's root clock gate and each
 of the top's clock gates take ``scan_en`` as their test enable. The chains
-are stitched by location after global placement. The tile has one chain from ``scan_in`` to ``scan_out``.
+are stitched by location after global placement, and after the clock tree
+each chain is linked again leaf by leaf, keeping its flops and its last
+flop, so that most hops join two flops on the same clock leaf. The tile has one chain from ``scan_in`` to ``scan_out``.
 The top has chains 0 to 15 on ``clk``, chain c entering tile c (4r + c)
 at its ``scan_in``, which the RTL connects to ``scan_in[c]``, and running
 from the tile's ``scan_out`` through an even share of the top's flops, and

@@ -6,6 +6,15 @@ if {![info exists tree_block]} {
   set tree_block [ord::get_db_block]
 }
 
+# CLOCK INPUT
+# A clock gate passes the clock from its CLK pin, every buffer and delay cell from A.
+proc clock_input_iterm {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
 # BALANCE
 # Run after the trees below the taps are built, with parasitics estimated. Every tile branch and every
 # tap is brought to the latest group's mean flop arrival with delay cells in front of it. A tile's
@@ -48,7 +57,11 @@ proc group_arrivals {scene internal} {
       if {[regexp {^clock_(tap_\w+|branch_\w+)$} [$driver getName] -> group]} {
         break
       }
-      set net [[$driver findITerm A] getNet]
+      set input [clock_input_iterm $driver]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
     }
     if {$group eq "" || [string match tap_memory_* $group]} {
       continue

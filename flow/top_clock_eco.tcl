@@ -64,7 +64,7 @@ proc clock_eco::group_of_net {net} {
     if {[regexp {^clock_(tap_\w+|branch_\w+)$} [$driver getName] -> group]} {
       return $group
     }
-    set input [$driver findITerm A]
+    set input [clock_input_iterm $driver]
     if {$input eq "NULL"} {
       return ""
     }
@@ -335,7 +335,7 @@ proc clock_eco::leaf_delay {driver_name tag} {
   global tree_block
   variable leaf_index
   set inst [$tree_block findInst $driver_name]
-  set pin [$inst findITerm A]
+  set pin [clock_input_iterm $inst]
   set net [$pin getNet]
   set master [flavour_master $tag]
   lassign [$inst getLocation] x y

@@ -119,6 +119,62 @@ foreach anchor $anchors {
   incr offset
 }
 
+# GATE TAPS
+# Each clock gate of the top is moved beside the trunk onto a tap of its own, fed from the row buffer
+# nearest its registers, and the tree builder grows its group's tree from the gate's output. The balance
+# then treats each gate's tap as a group of its own. Gates at the middle of their registers, with an
+# unbuffered wire from the tap, set the flops' target to 623.9 ps at the tree stage (r28), beyond what
+# the 595 ps insertion limit leaves.
+set gate_pins {}
+foreach iterm [$root_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    lappend gate_pins $iterm
+  }
+}
+set clock_tree_gate_nets {}
+set gate_insts {}
+set row_height [[[lindex [$tree_block getRows] 0] getSite] getHeight]
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach load [$gated_net getITerms] {
+    if {[$load isInputSignal]} {
+      set box [[$load getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 120 "clock tree: the gate [$gate getName] clocks nothing"
+  }
+  set mean_x [expr {$sum_x / $count}]
+  set mean_y [expr {$sum_y / $count}]
+  set row 0
+  for {set candidate 1} {$candidate < 4} {incr candidate} {
+    if {abs([branch_y $candidate] - $mean_y) < abs([branch_y $row] - $mean_y)} {
+      set row $candidate
+    }
+  }
+  set name gate_[llength $gate_insts]
+  set tap_x [expr {$middle_x + ($offset % 2 ? 1 : -1) * (1 + $offset / 2) * [$tree_master getWidth]}]
+  set net [tree_buffer clock_tap_$name $tap_x [branch_y $row] [dict get $row_nets $row]]
+  $iterm disconnect
+  $iterm connect $net
+  $gate setLocation [expr {int($tap_x)}] [expr {int([branch_y $row] + $row_height)}]
+  $gate setPlacementStatus PLACED
+  # The tree builder looks its nets up by name, which must not need escapes.
+  $gated_net rename clock_${name}_gated_net
+  lappend gate_insts $gate
+  lappend clock_tree_gate_nets [$gated_net getName]
+  utl::info FLW 121 [format "clock tree: tap %s beside row %d clocks the gate %s of %d clock pins centred at (%.1f, %.1f) um" \
+    $name $row [$gate getName] $count [expr {1.0 * $mean_x / $tree_dbu}] [expr {1.0 * $mean_y / $tree_dbu}]]
+  incr offset
+}
+
 set tap_loads [dict create]
 set memory_pins {}
 foreach iterm [$root_net getITerms] {
@@ -214,12 +270,13 @@ detailed_placement
 foreach inst [$tree_block getInsts] {
   if {[string match clock_trunk_* [$inst getName]] || [string match clock_branch_* [$inst getName]]
       || [string match clock_tap_* [$inst getName]] || [string match clock_feed_* [$inst getName]]
-      || [string match clock_spine_* [$inst getName]]} {
+      || [string match clock_spine_* [$inst getName]] || $inst in $gate_insts} {
     $inst setPlacementStatus FIRM
   }
 }
 
-set clock_tree_tap_nets {}
+# The tree builder grows a tree under each register tap and under each gate's output.
+set clock_tree_tap_nets $clock_tree_gate_nets
 dict for {name entry} $tap_nets {
   lappend clock_tree_tap_nets [[lindex $entry 0] getName]
 }

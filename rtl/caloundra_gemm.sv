@@ -181,6 +181,7 @@ module caloundra_gemm (
     .format         (format),
     .buffer_full    (buffer_full),
     .buffer_fill    (buffer_fill),
+    .write_valid    (write_valid),
     .block_written  (block_written),
     .block_read_out (block_read_out),
     .start          (start),

@@ -8,6 +8,7 @@ module sequencer (
   input  logic [7:0]  format,            // A and B codes of buffer 0 in [3:0], of buffer 1 in [7:4]
   input  logic [1:0]  buffer_full,
   input  logic [1:0]  buffer_fill,
+  input  logic        write_valid,       // a beat for the operand buffers, which may fill one
   input  logic [3:0]  block_written,     // one per tile column
   input  logic        block_read_out,
 
@@ -218,11 +219,12 @@ module sequencer (
   end
 
   // CLOCK GATE
-  // Open from a buffer fill or a block start until the reads, the delay line, the columns and the
-  // tile enables have all gone idle.
+  // Open from a beat or a block start until the reads, the delay line, the columns and the tile enables
+  // have all gone idle. The beat stands for buffer_fill, whose path through the written bitmaps was too
+  // long for the gate's enable.
   logic sequencer_busy;
 
-  assign sequencer_busy = rst | start | (|buffer_fill) | read_active | data_valid | data_last | (|start_delay)
+  assign sequencer_busy = rst | start | write_valid | read_active | data_valid | data_last | (|start_delay)
                           | (|column_busy) | (|clk_en) | block_read_out | (|block_written);
 
   clock_gate sequencer_gate (
