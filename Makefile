@@ -41,9 +41,11 @@ gemm_tile_CORE_SIDE ?= 76.41
 gemm_tile_PLACE_DENSITY ?= 0.70
 gemm_tile_TOP_LAYER ?= M5
 gemm_tile_SCAN_CHAINS ?= single
-# The tile keeps buffer_ports' own choice (HB3xp67) and repair's default wire length, as built in r16.
-gemm_tile_PORT_BUFFER ?=
-gemm_tile_PORT_BUFFER_ALL ?= 0
+# Every tile port meets a BUFx4f port buffer first. buffer_ports' own choice was the hold cell HB3xp67
+# (release 1.0: 356 of them, about 314 ps each, on every tile-to-tile path), and hold delay that a path
+# still needs now goes behind the port buffer.
+gemm_tile_PORT_BUFFER ?= BUFx4f
+gemm_tile_PORT_BUFFER_ALL ?= 1
 gemm_tile_MAX_WIRE_LENGTH_UM ?=
 gemm_tile_PREPLACE ?=
 
@@ -58,8 +60,9 @@ caloundra_gemm_SCAN_CHAINS ?= tiles
 # r16's ports had delay cells as port buffers (an HB2xp67 took 199 ps of the worst output path), and its
 # eleven pins over the slew limit all sat on wires of 120 to 255 um.
 caloundra_gemm_PORT_BUFFER ?= BUFx4f
-# 1 gives a port buffer to the ports that buffer_ports passes over (trial r25); release 1.0 has 0.
-caloundra_gemm_PORT_BUFFER_ALL ?= 0
+# Every signal port with a load gets its own port buffer, also where buffer_ports passes over it because
+# its wire reaches only buffers (trial r25: 163 ports). Release 1.0 was built with 0.
+caloundra_gemm_PORT_BUFFER_ALL ?= 1
 caloundra_gemm_MAX_WIRE_LENGTH_UM ?= 100
 # The link_out registers are set half-way across the north band before global placement (r17's trial:
 # the link's ports no longer among the worst paths at placement).

@@ -55,6 +55,22 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN*} {
 }
 unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
 
+# HOLD REPAIR
+# Scan inputs are repaired to SCAN_HOLD_MARGIN_PS and every other endpoint to HOLD_MARGIN_PS. A hop from
+# one flop's QN to the next one's SI on the same clock leaf has 17.6 ps of hold at FF (r26's top before
+# repair), so the larger margin put a hold cell on nearly every hop: 3,844 of r24's 5,025 at the top's
+# tree stage drove one scan input alone. The false path lasts only for the first repair.
+proc repair_hold {} {
+  set scan_inputs {}
+  foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+    lappend scan_inputs [get_pins [get_full_name $cell]/SI]
+  }
+  set_false_path -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
+  unset_path_exceptions -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
+}
+
 # CONSTRAINT CHECKS
 # OpenSTA only warns when a get_* query of the SDC matches nothing, so the warnings are caught here.
 proc read_constraints {sdc} {

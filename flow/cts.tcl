@@ -107,6 +107,12 @@ if {$::env(CLOCK_TREE) eq "own"} {
   }
 }
 
+# SCAN CHAINS BY CLOCK LEAF
+# The new hops between leaves can be long, so their wires are repaired as at placement.
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+repair_design
+
 # PORT BUDGETS ON THE BUILT TREE
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -120,7 +126,7 @@ check_constraints
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
+repair_hold
 
 # DETAILED PLACEMENT
 detailed_placement

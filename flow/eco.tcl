@@ -56,11 +56,11 @@ if {[info exists ::env(CLOCK_ECO)] && $::env(CLOCK_ECO) ne ""} {
 }
 
 # THRESHOLD SWAPS
-# Setup misses and pins over the slew limit are mended first by threshold swaps, which move no cell and no
-# wire (flow/eco_vt_swap.tcl). On r16's routed top they took setup at SS from -26.5 to +5.2 ps with 66
-# cells and left hold as it was.
+# Endpoints under ECO_SETUP_TARGET_PS and pins over the slew limit are mended first by threshold swaps,
+# which move no cell and no wire (flow/eco_vt_swap.tcl). On r16's routed top they took setup at SS from
+# -26.5 to +5.2 ps with 66 cells and left hold as it was.
 source flow/eco_vt_swap.tcl
-set swaps [threshold_swaps $channel $::env(SETUP_MARGIN_PS) [expr {2.0 * $::env(ECO_HOLD_MARGIN_PS)}] 3]
+set swaps [threshold_swaps $channel $::env(ECO_SETUP_TARGET_PS) [expr {2.0 * $::env(ECO_HOLD_MARGIN_PS)}] 3]
 utl::info FLW 37 "threshold swaps: $swaps cells one flavour faster"
 if {$swaps > 0} {
   timing_summary $channel "$::env(DESIGN) after the threshold swaps, functional scan_en, extracted parasitics"

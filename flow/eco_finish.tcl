@@ -18,7 +18,7 @@ foreach scene {ss tt ff} {
 # THRESHOLD SWAPS AFTER THE ROUTE
 set channel [open $::env(REPORT_DIR)/6_eco_timing.rpt a]
 set_case_analysis 0 [get_ports scan_en]
-set late_swaps [threshold_swaps $channel $::env(SETUP_MARGIN_PS) [expr {2.0 * $::env(ECO_HOLD_MARGIN_PS)}] 3]
+set late_swaps [threshold_swaps $channel $::env(ECO_SETUP_TARGET_PS) [expr {2.0 * $::env(ECO_HOLD_MARGIN_PS)}] 3]
 utl::info FLW 114 "threshold swaps after the route: $late_swaps cells one flavour faster"
 if {$late_swaps > 0} {
   write_db $::env(OUTPUT)

@@ -1,4 +1,5 @@
 export HOLD_MARGIN_PS ?= 20
+export SCAN_HOLD_MARGIN_PS ?= 10
 
 KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 cell_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -21,8 +22,8 @@ gemm_tile_CLOCK_TREE ?= stock
 caloundra_gemm_CLOCK_TREE ?= own
 
 $(BUILD)/%/stamps/cts: $(BUILD)/%/3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_root.tcl $(if $(filter own,$($*_CLOCK_TREE)),flow/top_clock_tree.tcl flow/top_clock_balance.tcl) flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
-	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $($*_CLOCK_VT) $($*_CLOCK_TREE))
+	$(call stamp,$< flow/cts.tcl flow/scan_reorder.tcl flow/clock_root.tcl $(if $(filter own,$($*_CLOCK_TREE)),flow/top_clock_tree.tcl flow/top_clock_balance.tcl) flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
+	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS) $($*_CLOCK_VT) $($*_CLOCK_TREE))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
 	DESIGN=$* INPUT=$(@D)/3_place.odb OUTPUT=$@ SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
@@ -48,7 +49,7 @@ caloundra_gemm_ROUTE_REPAIR_DESIGN_ARGS ?= -slew_margin 20
 $(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) \
 	  $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF) $(if $($*_CLOCK_REBALANCE),$($*_CLOCK_REBALANCE) flow/top_clock_balance.tcl),$(if $($*_CLOCK_REBALANCE),$($*_CLOCK_VT)) \
-	  $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(VT_LIST) $($*_GLOBAL_ROUTE_ARGS) repair=$($*_ROUTE_REPAIR_DESIGN_ARGS))
+	  $($*_TOP_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SCAN_HOLD_MARGIN_PS) $(VT_LIST) $($*_GLOBAL_ROUTE_ARGS) repair=$($*_ROUTE_REPAIR_DESIGN_ARGS))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 	DESIGN=$* INPUT=$(@D)/4_cts.odb GRT_OUTPUT=$(@D)/5_1_grt.odb ROUTE_OUTPUT=$@ OUTPUT=$@ DEF_OUTPUT=$(@D)/5_route.def \
@@ -66,6 +67,10 @@ $(BUILD)/%/5_route.def $(BUILD)/%/5_route.spef $(BUILD)/%/5_route.v: $(BUILD)/%/
 # kept). Where no endpoint then misses hold at any corner it routes nothing. Otherwise it repairs hold with
 # a margin, puts delay cells where repair gives up, and routes again.
 export ECO_HOLD_MARGIN_PS ?= 10
+# Setup endpoints under this slack take faster threshold flavours. Release 1.0 swapped only under the
+# 5 ps setup margin; a routed tile with BUFx4f port buffers (r27) then ended 7.2 ps below r24's +23.5 ps
+# on an internal path that the port buffers do not touch.
+export ECO_SETUP_TARGET_PS ?= 30
 # Where the ECO routes again, pins within this share of their slew limit are repaired first.
 export ECO_SLEW_MARGIN_PCT ?= 15
 
@@ -89,7 +94,7 @@ $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.spef FORCE
 	$(call stamp,$< $(BUILD)/$*/5_route.spef flow/eco.tcl flow/eco_finish.tcl flow/eco_common.tcl flow/eco_vt_swap.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) \
 	  $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF) \
 	  $(if $($*_CLOCK_ECO),$($*_CLOCK_ECO) flow/top_clock_balance.tcl),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) \
-	  $(ECO_HOLD_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_ECO_MAX_LEAF_STEPS) $(CLOCK_ECO_TILE_ALLOWANCE_PS) $(CLOCK_ECO_SPREAD_SLACK_PS) $(CLOCK_ECO_PASSES)))
+	  $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_TARGET_PS) $(ECO_SLEW_MARGIN_PCT) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_ECO_MAX_LEAF_STEPS) $(CLOCK_ECO_TILE_ALLOWANCE_PS) $(CLOCK_ECO_SPREAD_SLACK_PS) $(CLOCK_ECO_PASSES)))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco
 	$(if $($*_CLOCK_ECO),DESIGN=$* INPUT=$(@D)/5_route.odb SPEF_INPUT=$(@D)/5_route.spef SDC_FUNC=$($*_SDC_FUNC) \

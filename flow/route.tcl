@@ -50,7 +50,7 @@ foreach round {1 2} {
   }
   repair_design {*}$::env(ROUTE_REPAIR_DESIGN_ARGS)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
+  repair_hold
   detailed_placement
   if {$round == 2} {
     optimize_mirroring
