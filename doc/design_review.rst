@@ -226,7 +226,7 @@ measures it was named.
      - First beat after idle: ``link_in_valid`` is the capture register's
        exact load condition, and the register has no reset.
      - none
-     - none needed
+     - none needed (the gate was later left out, G2)
      - every bench run; the monitor found no missed edge
    * - G2
      - ``link_in_valid`` comes straight from a port with a 500 ps input
@@ -234,9 +234,11 @@ measures it was named.
        so this enable has about half a period, less that lead and the wire
        from the west pins to the trunk.
      - serious
-     - The specification states this budget; the gate stays beside the
-       trunk (G15).
-     - top setup at SS at the tree stage (r28)
+     - The gate was built beside the trunk with the others, and its
+       enable missed by 91.1 ps at the tree stage (r30). The capture
+       register stays on the ungated clock with its load enable, as the
+       review's second fix proposed.
+     - top setup at SS at the tree stage (r30)
    * - G3
      - The bitmap loads in the cycle after the beat (with ``write_valid``),
        not in the beat's cycle. An enable built from the link's valid would

@@ -415,10 +415,6 @@ valid.
      - Registers
      - Enable
      - Opens
-   * - ``u_link_port.capture_gate``
-     - link capture register (id, operand, buffer, index, data)
-     - ``link_in_valid``
-     - in the beat's cycle
    * - ``u_operand_buffer.g_load[b].g_operand[o].written_gate``
      - the index bitmap of buffer ``b``, operand ``o`` (256 bits)
      - core reset, the buffer's clear, or a beat written to it
@@ -454,7 +450,10 @@ valid.
 The link's repeat register stays on the ungated clock. It has no reset,
 so gated header fields would stay unknown until the first beat, and its
 data already crosses the die under the 500 ps budget, which leaves no room
-for an enable from ``link_in_valid``. ``capture_valid``, the reset
+for an enable from ``link_in_valid``. The capture register beside it keeps
+its load enable on the ungated clock for the same budget: with a gate of
+its own beside the trunk, the enable from ``link_in_valid`` missed by
+91.1 ps at the tree stage (r30). ``capture_valid``, the reset
 synchronisers, the register port's synchronisers, handshake and flags, the
 buffer states, counts and overrun and the read data select
 (``read_buffer``) stay ungated too, because each can change in a cycle in
@@ -469,7 +468,8 @@ tree from its gate's output. The balance treats a gate's tap as a group, so
 the gated registers are brought to the same arrival as the rest, within the
 insertion and skew limits above. The enable is timed at the gate's clock
 pin, which is clocked earlier than its registers by the gate and its tree,
-and it travels from its group to the trunk. The sequencer's enable takes
+and it travels from its group to the trunk, so every enable comes from a
+register of the top. The sequencer's enable takes
 the link's ``write_valid`` rather than ``buffer_fill``, whose path through
 the written bitmaps left the enable 82.8 ps short at the tree stage (r28).
 Gates at the middle of their registers instead, with an unbuffered wire
@@ -530,7 +530,7 @@ Changes since the freeze:
   against 90.94 mW at full load, 13.08%, with every top register clocked
   on every cycle). Each register group of the top sits behind a clock
   gate whose enable is the group's load condition, as the section on the
-  top's clock gates gives. The link capture register and the operand
-  feeds' data registers now load only while their gate is open, so their
-  contents between beats differ from before. The ports' function is
+  top's clock gates gives. The operand feeds' data registers and the merge
+  stages' data fields now load only while their gate is open, so their
+  contents between valid beats differ from before. The ports' function is
   unchanged, and the testbench passes as it stands.

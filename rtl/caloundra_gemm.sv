@@ -108,7 +108,6 @@ module caloundra_gemm (
   link_port u_link_port (
     .clk              (clk),
     .rst              (core_reset),
-    .scan_en          (scan_en),
     .link_in_valid    (link_in_valid),
     .link_in_id       (link_in_id),
     .link_in_operand  (link_in_operand),

@@ -2,7 +2,6 @@
 module link_port (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
 
   input  logic         link_in_valid,
   input  logic [8:0]   link_in_id,
@@ -54,21 +53,14 @@ module link_port (
     capture_valid <= link_in_valid;
   end
 
-  logic capture_clk;
-
-  clock_gate capture_gate (
-    .clk         (clk),
-    .enable      (link_in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    capture_id <= link_in_id;
-    capture_operand <= link_in_operand;
-    capture_buffer <= link_in_buffer;
-    capture_index <= link_in_index;
-    capture_data <= link_in_data;
+  always_ff @(posedge clk) begin
+    if (link_in_valid) begin
+      capture_id <= link_in_id;
+      capture_operand <= link_in_operand;
+      capture_buffer <= link_in_buffer;
+      capture_index <= link_in_index;
+      capture_data <= link_in_data;
+    end
   end
 
   // ID MATCH
