@@ -25,7 +25,7 @@ if {$::env(PORT_BUFFER) ne "" && $::env(PORT_BUFFER_ALL)} {
   # buffer_ports passes over a port whose wire already reaches only buffers (r19: 105 link_in_data and
   # 14 scan_in inputs of the top, and 22 reg_rdata outputs). With PORT_BUFFER_ALL, each such port gets
   # its port buffer here, so that every signal port of the level meets one buffer of the same kind, as
-  # its views assume (trial r25). Off by default: release 1.0 was built without it.
+  # its views assume (trial r25).
   set added 0
   set clock_ports {}
   foreach clock [all_clocks] {

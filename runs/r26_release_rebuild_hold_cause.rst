@@ -102,8 +102,9 @@ the tile views of r26 (r29 below), and then went into the default flow:
 - every chain linked again leaf by leaf after the clock tree
   (``flow/scan_reorder.tcl``), keeping each chain's flops and its last
   flop, followed by the placement stage's wire repair;
-- the link capture register behind its own clock gate and tap, which takes
-  away its enable multiplexer and balances it as a group of its own
+- the link capture register behind a clock gate of its own, which would
+  take away its enable multiplexer and balance it as a group of its own,
+  was tried in r30 and left out, since the gate's enable missed setup
   (r28).
 
 .. list-table::
@@ -118,6 +119,24 @@ the tile views of r26 (r29 below), and then went into the default flow:
    * - r29a: two passes
      - 1,155 + 521 = 1,676
      - +10.0 ps
-   * - r29b: two passes after the chains are linked by leaf
-     - 1,182 + 67 = 1,249
-     - see below
+   * - r29b: two passes after the chains are linked by leaf, the new hops'
+       wires repaired
+     - 1,142 + 49 = 1,191
+     - +10 ps (scan inputs, repair's own figure)
+   * - r30: every change with 14 gates, on r27's tile
+     - 1,476 + 202 = 1,678
+     - +0.5 ps (functional mode, stage report)
+   * - r30b: as r30 with the link capture register ungated
+     - 1,442 + 184 = 1,626
+     - +9.5 ps (functional mode, stage report)
+
+With the gates the count rises again by about 430. The gated groups are
+balanced as groups of their own, which adds clock that two communicating
+groups do not share, and the flops' target arrival rose from 426.1 ps to
+497.3 ps, with the derates acting on more delay. Of r30b's 1,626 cells, 181
+mend scan hops, about 620 the INV drivers behind flops (the SRAMs' write
+data and flop-to-flop pipeline hops), 245 the SRAMs' inputs directly,
+about 350 the link's input paths, and the rest other logic. The target of
+at most 1,000 stays open, in signoff/pending as ``tree-stage-hold-cells``.
+The hop count across leaves after the new linking was 362 of 5,036 in r29b
+and 424 of 5,044 in r30b (``4_scan_reorder.rpt``).

@@ -74,10 +74,12 @@ flow now has them.
      - not reached
    * - 3 (r30): as 1, the sequencer's enable from ``write_valid``
      - 515.8 ps
-     - -91.1 ps at ``u_link_port.capture_gate/ENA``, 3 endpoints
+     - -91.1 ps at ``u_link_port.capture_gate/ENA``, 3 endpoints (-106.1
+       ps on the stage's database, below)
    * - 4 (r30b): as 3, the link capture register left ungated
      - 497.3 ps
-     - see below
+     - -42.8 ps at ``scan_in[0]`` to tile (0, 0)'s ``scan_in`` (-37.9 ps
+       on the stage's database), 2 endpoints; every gate enable met
 
 Attempt 1 put the enables through the gate's early clock pin: the
 sequencer's enable took ``buffer_fill``, whose path runs from the link
@@ -158,3 +160,12 @@ figures are estimates for comparison, TT, the bench's windows.
 In r30 the top's registers that still clock while idle are the link's
 repeat register (0.314 mW), the register port's and the resets'; the link
 capture register was gated there and is not in r30b.
+
+r30b's remaining misses at the tree stage are the scan inputs of tiles
+(0, 0) and (0, 1): from the port buffer to the tile pin takes 364 ps of wire and repeaters
+within the 334 ps input budget, counted from a reference that the gates'
+later target arrival moved out by about 70 ps. The route stage's repair
+has not run on them; the release build will show whether it mends them.
+Whether every gate enable still meets after routing, the insertion, skew
+and flat hold with the gates, and the idle power on the routed top are
+for the release build.

@@ -398,6 +398,67 @@ SRAMs for the top).
      - not read
      - r25
 
+   * - r11
+     - gemm_tile
+     - r26: release 1.0's tile rebuilt at 638eaad on a new machine (12 threads), routed and through the ECO stage
+     - +23.5
+     - 0.0
+     - +13.5 ps at FF (flow, extracted)
+     - 0
+     - 0 router; not signed off
+     - not read
+     - r26
+   * - t20
+     - caloundra_gemm
+     - r26: release 1.0's top rebuilt at 638eaad (12 threads); tree stage 5,025 hold cells, as r24; global route; detailed route
+     - -4.8 (global route)
+     - -0.0166
+     - +9.7 ps at FF (global route)
+     - 0
+     - not run
+     - not read
+     - r26
+   * - r12
+     - gemm_tile
+     - r27: trial, BUFx4f at every port (3 threads), routed; the ECO stage again with swaps under 30 ps
+     - +16.3, then +30.0
+     - 0.0
+     - +18.7 ps at FF (flow, extracted)
+     - 0
+     - 0 router; not signed off
+     - not read
+     - r27
+   * - t21
+     - caloundra_gemm
+     - r29: trials of the tree stage's hold repair on r26's placement (3 threads): two passes, then chains linked by leaf
+     - not read
+     - not read
+     - 1,676 and 1,191 hold cells (5,025 in r26)
+     - not run
+     - not run
+     - not read
+     - r26
+   * - t22
+     - caloundra_gemm
+     - r28: top clock gates, attempts 1 and 2 at the tree stage on r26's tile views; attempt 2 stopped at the tree's target
+     - -82.8 (attempt 1)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - r28
+   * - t23
+     - caloundra_gemm
+     - r30: every change of the release 1.1 work but the link capture register ungated, on r27's tile; tree stage
+     - -91.1
+     - -0.384
+     - 1,678 hold cells
+     - not run
+     - not run
+     - not read
+     - r28
+
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
-in r10, r11, r13, r14 and r15, and ECO trials on copies of r19's in r21, and the port-buffer trial on a copy of r24's in r25. r22's results were lost with its machine; r23 repeats them from a clean clone.
+in r10, r11, r13, r14 and r15, and ECO trials on copies of r19's in r21, and the port-buffer trial on a copy of r24's in r25. The release 1.1 trials (r26 to r30) are recorded in r26, r27 and r28. r22's results were lost with its machine; r23 repeats them from a clean clone.

@@ -28,12 +28,57 @@ views, both whole sign-offs and the project's checks.
   signoff/pending empty: **PASS at both levels** (tile 27 checks, top 30,
   the `record` check of the figures among them).
 
-Every figure below is r24's unless its row names another run. Figures of
-the top rest on the SRAMs' typical-only views and are estimates. Commits
-after `dd22d09` change the docs and run records, and add an option that is
-off by default (`caloundra_gemm_PORT_BUFFER_ALL`, trial
-[r25](runs/r25_top_port_buffer_trial.rst)), so the default build is still
-release 1.0's.
+Release 1.0 rebuilds from its commit: `git checkout dd22d09` in a clean
+clone, then `make signoff NUM_THREADS=12 SIGNOFF_ARGS=--record`. Commits
+after it carry the release 1.1 work below, which changes the default build,
+so `make signoff` on the present head builds that work and not release 1.0.
+Every figure in the targets table is r24's unless its row names another
+run. Figures of the top rest on the SRAMs' typical-only views and are
+estimates.
+
+## Release 1.1 work (landed, not yet built)
+
+Release 1.1 takes out the top's idle power and the cells that serve no
+function, buffers every port, and finds the cause of the top's hold cells,
+with the same limits. Its changes are in the default build from commit
+`HEAD_PLACEHOLDER`; none of them has been routed or signed off yet. The
+figures come from trials at the tree stage and are estimates:
+
+- **The top's own clock gates** (13 gates: four operand bitmaps, two feeds,
+  four merge units, the result port, the sequencer and the register port's
+  controls), each on a tap of its own beside the trunk, with `scan_en` as
+  test enable. The plan was reviewed before its RTL (G1 to G20 in
+  [doc/design_review.rst](doc/design_review.rst)). Four placements were
+  tried ([r28](runs/r28_top_clock_gates.rst)); the link capture register
+  stays ungated, since its gate's enable from `link_in_valid` missed by
+  106.1 ps at SS. With every gate, idle power fell from 12.56% to 3.24% of
+  full load at the tree stage (r26 against r30, TT, no top parasitics), and
+  full load from 82.86 to 77.27 mW.
+- **The cause of the tree-stage hold cells**
+  ([r26](runs/r26_release_rebuild_hold_cause.rst)): 4,210 of release 1.0's
+  5,025 mend scan hops, which have +17.6 ps of hold at FF on one clock leaf
+  against the 20 ps repair margin, and 47% of hops crossed leaves. Hold is
+  now repaired in two passes (scan inputs to 10 ps, the rest to 20 ps), and
+  every chain is linked again leaf by leaf after the tree. On r26's
+  placement the count fell to 1,191 (r29); with the gates it is 1,626
+  (r30b), above the 1,000 asked for: 181 on scan hops, and the rest on the
+  SRAMs' inputs (50 ps of hold in their typical-only views), the link's
+  input paths and flop-to-flop pipeline hops.
+- **A buffer at every port**: BUFx4f at all 359 tile ports in place of the
+  HB3xp67 delay cells ([r27](runs/r27_tile_port_buffers.rst)), and every top
+  signal port with a load buffered (`caloundra_gemm_PORT_BUFFER_ALL = 1`,
+  [r25](runs/r25_top_port_buffer_trial.rst)).
+- **ECO threshold swaps under 30 ps** of setup rather than under the 5 ps
+  margin (`ECO_SETUP_TARGET_PS`): r27's tile went from +16.3 to +30.0 ps at
+  SS against r24's +23.5 ps.
+- `make power-breakdown` splits the idle-power windows by the top's clock
+  tree and gates, the top's registers and logic by unit, and the tiles'
+  clock network, registers and logic.
+
+Still to do for release 1.1: one clean `make signoff` of the head, with
+`signoff run --release` at each level, new hand-off views under
+`handoff/` (`make release-views`), `runs/signoff.csv` from that build, and
+its record with the before-and-after table against r24.
 
 ## Targets and results
 
@@ -154,6 +199,7 @@ into `handoff/`.
 | `vt-mix` | SLVT at most 35% per level and overall |
 | `utilisation` | the tile's core and the top's strips |
 | `idle-power` | standard-cell power idle against full load, at most 15% |
+| `power-breakdown` | the same windows by clock tree, unit and tile, with rows that must add up to the design's total |
 | `scan-shift` | a shift through every chain of the final netlists |
 | `xprop` | four-state reset simulation of the RTL and the final netlists |
 
@@ -189,27 +235,25 @@ self-tests, coverage in CI, both reviews' cases (S1 to S4 in
 team ([doc/integration.rst](doc/integration.rst)), and the RTL freeze with
 its outline. signoff/pending has no row.
 
-Open, after release 1.0:
+Open:
 
-- `buffer_ports` leaves a top port without its buffer when every cell on
-  its wire is already a buffer (r24: 106 of the 256 `link_in_data` ports,
-  the 20 other link inputs, 14 of the 17 `scan_in` ports, `scan_en` and 22
-  `reg_rdata` outputs): those ports meet a hold cell or a repair buffer
-  first. The views match flat timing on them within 10 ps (r24). The fix is
-  in the flow as `caloundra_gemm_PORT_BUFFER_ALL = 1`, off by default:
-  trial r25 buffered all 163 at no cost at global route (setup -2.0 ps
-  against r24's -4.8 ps at that stage, hold +10.9 against +9.7 ps at FF, no
-  overflow), but it is not routed or signed off, and it changes the views,
-  so it waits for a later release;
-- the tile's 356 port buffers are HB3xp67 delay cells, as `buffer_ports`
-  chose them; a trial with BUFx4f in their place matched the release tile
-  at global route (r19) and was not routed;
-- the top's hold margin is +6.4 ps at FF (r24, sign-off), against +11.9 ps
-  before the clock balance (r19): the balance moves the capture clock of
-  many paths, and the ECO's hold repair aims at a 10 ps margin; flat timing
-  inside a tile reads hold 4 to 6 ps worse than the tile alone, which this
-  margin covers only just;
+- release 1.1 is not built: the head's changes (top clock gates, two-pass
+  hold repair with chains linked by leaf, port buffers at both levels, ECO
+  swaps under 30 ps) have been judged at the tree stage only (r27 routed the
+  tile's port buffers), and the hand-off views under `handoff/` are still
+  release 1.0's, so sign-off's `rebuilt` check fails on a build of the head
+  until the views are renewed from the release build;
+- the tree stage's hold cells at the top: 1,626 with the gates
+  (r30b) against at most 1,000 asked for, after three attempts (two-pass
+  repair, chains by leaf, and both with the gates); listed in
+  signoff/pending as `tree-stage-hold-cells` with its cause;
+- the top's hold margin at FF: +6.4 ps at sign-off in r24, against +10 ps
+  asked for at both levels; the release build will tell whether the
+  two-pass repair and the ECO's 10 ps margin reach it;
+- the reconciliation of sign-off's `power` figure of the top (139.48 mW in
+  r24) with the idle-power windows, and the breakdown on a routed top:
+  POWER_PLACEHOLDER;
 - kept as they are, with no design change: the B stream's valid and last,
   which travel through every tile unread (mutant survivors with no test that
-  can reach them), and the top's registers without clock gates of their own,
-  whose idle power is within the limit (13.08%, r24, an estimate).
+  can reach them), and the top's gates held open or with a superset enable,
+  which change only power (mutant survivors of the gated RTL, r28).
