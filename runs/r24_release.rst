@@ -83,9 +83,10 @@ and FF:
    * - Static IR drop, VDD and VSS
      - 0.098% and 0.090% (limit 0.75%)
      - 2.01% and 2.03% (limit 2.25%)
-   * - Power at TT, full load
+   * - Power at TT, the bench's whole run
      - 3.35 mW
-     - 139.48 mW, SRAMs 118.87 mW (estimate)
+     - 139.48 mW, of which 118.87 mW in macros, the tiles and SRAMs
+       together, as read in r26 (estimate)
    * - Mutants caught, all and control
      - 28 of 30, 19 of 20
      - 28 of 30, 18 of 20

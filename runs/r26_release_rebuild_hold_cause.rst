@@ -140,3 +140,62 @@ about 350 the link's input paths, and the rest other logic. The target of
 at most 1,000 stays open, in signoff/pending as ``tree-stage-hold-cells``.
 The hop count across leaves after the new linking was 362 of 5,036 in r29b
 and 424 of 5,044 in r30b (``4_scan_reorder.rpt``).
+
+Power before the gates
+----------------------
+
+``make power-breakdown`` on r26's routed top (``5_route.odb`` with its
+SPEF, before the ECO stage, which the machine's time did not leave for
+this run) and its routed tile, TT, the bench's windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (mW)
+     - Full load
+     - Idle
+     - Whole run
+   * - top clock tree
+     - 5.403
+     - 5.403
+     - 5.403
+   * - top registers (link 1.139, operand buffer 1.092, feeds 0.901 and
+       0.916, merge units 2.099, result port 0.330, others 0.148 at full
+       load)
+     - 6.626
+     - 5.660
+     - 6.327
+   * - top logic (of which flow-inserted buffers, hold cells among them)
+     - 11.260 (9.267)
+     - 0.032
+     - 8.629
+   * - tiles: clock network, registers, logic
+     - 10.019, 19.297, 38.139
+     - 0.025, 0.114, 0.456
+     - 8.362, 15.838, 29.354
+   * - standard cells
+     - 90.744
+     - 11.691 (12.88%)
+     - 73.912
+   * - SRAMs, from their typical-only views (left out above)
+     - 40.335
+     - 40.287
+     - 40.324
+
+r24's ``make idle-power`` on its final top read 11.90 mW against 90.94 mW
+(13.08%); r26's routed top, before the ECO stage's few hundred cells, reads
+11.69 mW against 90.73 mW. The idle power is the top's clock tree and its
+registers' clock pins (94%); the tiles behind their root gates draw
+0.60 mW.
+
+Sign-off's ``power`` figure of r24's top, 139.48 mW, counts the whole run.
+By our reading it adds up as the top's own standard cells (20.4 mW in r26's
+whole run: tree 5.40, registers 6.33, logic 8.63), the 16 tiles at their own
+sign-off's 3.35 mW each (53.6 mW; 53.5 mW flat in r26's whole run), and the
+12 SRAMs at their views' 40.3 mW plus the ``macro_mw`` of the limits (2.5 mW
+for each of the eight 256x128 and 1.2 mW for each of the four 64x64, 24.8
+mW): 138.8 mW against 139.48 mW. The 118.87 mW that r24's record called
+"SRAMs" is then the macros together, tiles and SRAMs (118.9 mW by the same
+sum). r24's sign-off report was lost with its machine, so this sum was not
+checked against its instance list; the release build's ``power`` report
+will show it.

@@ -105,7 +105,7 @@ its record with the before-and-after table against r24.
 | Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included, after the derate | skew judged without the derate on the shared trunk, as the architecture budgets it: 86.1 ps at SS, 64.9 at TT, 63.9 at FF (whole path 99.0, 74.6 and 72.1 ps); insertion at most 416.2 ps at SS (r19, without the ECO stage's clock balance: 110.0 ps judged at SS) | `make clock-insertion`, r24 |
 | Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098% on VDD and 0.090% on VSS; top 2.01% on VDD and 2.03% on VSS with the bump model of [r15](runs/r15_top_ir_trials.rst) | sign-off `ir`, r24 |
 | Idle power | at most 15% of full load | 13.08%: 11.90 mW idle against 90.94 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r24 |
-| Power at full load | none set | top 139.48 mW with the 16 tiles and SRAMs (SRAMs 118.87 mW; estimate), tile 3.35 mW, at TT | sign-off `power`, r24 |
+| Power at full load | none set | top 139.48 mW over the whole bench run with the 16 tiles and SRAMs (macros 118.87 mW, tiles and SRAMs together, by our reading in [r26](runs/r26_release_rebuild_hold_cause.rst); estimate), tile 3.35 mW, at TT | sign-off `power`, r24 |
 | Routing | no overflow, no router marker, no open or short | tile and top clean; the top's ECO reroute ended with 0 violations | sign-off `routing`, r24 |
 | DRC, LVS | clean | tile and top pass | sign-off `drc` and `lvs`, r24 |
 | Scan | full scan, chains shift | tile: one chain of 2,074 flops; top: 17 chains, 38,237 stages, every chain shifts | `make scan-shift`, r24 |
@@ -250,9 +250,12 @@ Open:
 - the top's hold margin at FF: +6.4 ps at sign-off in r24, against +10 ps
   asked for at both levels; the release build will tell whether the
   two-pass repair and the ECO's 10 ps margin reach it;
-- the reconciliation of sign-off's `power` figure of the top (139.48 mW in
-  r24) with the idle-power windows, and the breakdown on a routed top:
-  POWER_PLACEHOLDER;
+- sign-off's `power` figure of the top (139.48 mW in r24) reads, by our
+  sum on r26's routed top, as the top's own cells (20.4 mW), the 16 tiles
+  at their own 3.35 mW and the SRAMs' views with the limits' `macro_mw`
+  adders ([r26](runs/r26_release_rebuild_hold_cause.rst)); r24's report,
+  which would confirm it, was lost, and r26's ECO stage and sign-off were
+  not run, so the release build's `power` report must be read against it;
 - kept as they are, with no design change: the B stream's valid and last,
   which travel through every tile unread (mutant survivors with no test that
   can reach them), and the top's gates held open or with a superset enable,
