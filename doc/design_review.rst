@@ -47,7 +47,7 @@ runs are named by their ``+test=`` argument (``tb/caloundra_gemm_tb.sv``).
        two cycles before the first operand reaches the tile and falls after the
        column's chain has drained.
      - ``workload`` (blocks started from an idle array); ``make
-       idle-power`` (r23: 13.08% of full load, an estimate)
+       idle-power`` (r24: 13.08% of full load, an estimate)
    * - R4
      - If the top address bit selected the half word, both blocks would share
        each result word and the read port would have one free cycle per group
@@ -111,14 +111,12 @@ runs are named by their ``+test=`` argument (``tb/caloundra_gemm_tb.sv``).
      - The budget is stated after derate: at most 566 ps nominal, 230 ps in the
        top and 280 ps in the tile with its gate. Strip branches leave the tree
        near the array.
-     - ``make clock-insertion`` at every corner on the routed top (r09, r12):
-       insertion at most 536.8 ps at SS in r12, within the limit; skew
-       198.5, 165.8 and 149.2 ps at SS, TT and FF, over it (listed in
-       ``signoff/pending``). The top's own trunk of r14, a second
-       balance on the global routes (r17 to r19) and a balance in the ECO
-       stage on the routed extraction followed; with the last, r23 met
-       the skew at every corner (86.1 ps judged at SS, insertion at most
-       416.2 ps)
+     - ``make clock-insertion`` at every corner on the routed top. The
+       skew missed in r09 and r12 (198.5 ps at SS in r12); the top's own
+       trunk, a second balance on the global routes and a balance in the
+       ECO stage on the routed extraction followed. Release 1.0 (r24):
+       skew 86.1, 64.9 and 63.9 ps judged at SS, TT and FF, insertion at
+       most 416.2 ps at SS
    * - B2
      - The IR split leaves out the drop along the tile's M5 straps between the
        top's via stacks. With one M8 strap per tile row that adds about 1.9%,
@@ -127,19 +125,17 @@ runs are named by their ``+test=`` argument (``tb/caloundra_gemm_tb.sv``).
      - M8 at a pitch of at most 37 um over the array, two VDD and two VSS
        straps per tile row. The tile's IR run is fed at the via-stack points on
        M5.
-     - signoff ir at both levels with those sources: the tile reads 0.70%
-       from the via-stack points (r12), and 0.10% with the M8 pitch of 9.6 um
-       (r15); the top read 7.65% on VDD and 10.46% on VSS (r09), and 2.004%
-       and 2.026% with r15's grid and bump pads on r09's layout (listed in
-       ``signoff/pending``); the M8 pitch is held by the floorplan check
+     - signoff ``ir`` at both levels with those sources; the M8 pitch is
+       held by the floorplan check. Release 1.0 (r24): tile 0.098% on VDD
+       and 0.090% on VSS, top 2.01% and 2.03%
    * - B3
      - A 12 um north band holds about 437 tracks against the 548 link and B
        feed wires that enter it.
      - minor
      - The band is 25 um and holds cells only. The wires run on M6 over tile
        row 0.
-     - the top's global route has no overflow on any layer (r07, r09, r12),
-       and its detailed route ends with no violation (r09, r12)
+     - the top's global route has no overflow on any layer (r07, r09, r12, r24),
+       and its detailed route ends with no violation (r09, r12, r24)
 
 Second review
 -------------
@@ -198,7 +194,7 @@ design.
      - signoff ``clocks`` (port registers against the mean) and ``slack`` at
        both levels, and ``make abutment``, which times two abutted macros by
        their hand-off views across the link at SS, TT and FF and again
-       flat with the pair's own link wires (r23: views setup +96.9 ps at
+       flat with the pair's own link wires (r24: views setup +96.9 ps at
        SS and hold +161.0 ps at FF; flat +95.3 ps and +158.1 ps)
 
 Review of the top's clock gates
