@@ -169,3 +169,17 @@ has not run on them; the release build will show whether it mends them.
 Whether every gate enable still meets after routing, the insertion, skew
 and flat hold with the gates, and the idle power on the routed top are
 for the release build.
+
+r30b at global route and in power
+---------------------------------
+
+r30b's route stage (4 threads) was stopped once its global-route database
+was written. With the second balance and two rounds of repair: setup
++0.3 ps at SS, +158.7 ps at TT, +247.2 ps at FF; hold +15.0, +13.5 and
++7.4 ps (global routes' estimate, functional mode); the scan_in misses of
+the tree stage were mended. Overflow was not read.
+
+``make power-breakdown`` on r30b's tree-stage top, as for r30: idle
+3.027 mW against 77.387 mW at full load (3.91%), the top's clock tree
+1.673 mW and its registers 0.686 mW idle (the link's repeat and capture
+registers among them).

@@ -41,7 +41,7 @@ estimates.
 Release 1.1 takes out the top's idle power and the cells that serve no
 function, buffers every port, and finds the cause of the top's hold cells,
 with the same limits. Its changes are in the default build from commit
-`HEAD_PLACEHOLDER`; none of them has been routed or signed off yet. The
+`8e361ea`; none of them has been routed or signed off yet. The
 figures come from trials at the tree stage and are estimates:
 
 - **The top's own clock gates** (13 gates: four operand bitmaps, two feeds,
@@ -51,9 +51,10 @@ figures come from trials at the tree stage and are estimates:
   [doc/design_review.rst](doc/design_review.rst)). Four placements were
   tried ([r28](runs/r28_top_clock_gates.rst)); the link capture register
   stays ungated, since its gate's enable from `link_in_valid` missed by
-  106.1 ps at SS. With every gate, idle power fell from 12.56% to 3.24% of
-  full load at the tree stage (r26 against r30, TT, no top parasitics), and
-  full load from 82.86 to 77.27 mW.
+  106.1 ps at SS. With the 13 gates, idle power fell from 12.56% to 3.91%
+  of full load at the tree stage (r26 against r30b, TT, no top
+  parasitics), and full load from 82.86 to 77.39 mW; r30b's global route
+  met setup at SS (+0.3 ps) with hold +7.4 ps at FF (estimates).
 - **The cause of the tree-stage hold cells**
   ([r26](runs/r26_release_rebuild_hold_cause.rst)): 4,210 of release 1.0's
   5,025 mend scan hops, which have +17.6 ps of hold at FF on one clock leaf
