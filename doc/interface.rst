@@ -19,7 +19,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.111 ns (900 MHz) in the functional mode, 10 ns in scan shift.
+     - Core clock, 1.111 ns (900 MHz) in the functional mode, where any period up to 10 ns also works, and 10 ns in scan shift.
    * - ``reg_clk``
      - in
      - Register port clock, 10 ns, asynchronous to ``clk``.
@@ -33,7 +33,8 @@ Clocks and resets
 Every flop is a plain D flop with a synchronous reset. Each reset input is
 sampled by a two-flop synchroniser in the domain it resets, followed by one
 distribution register, so a reset takes effect and ends on the third rising
-edge of the domain's clock after the input changes. Both resets must be held
+edge of the domain's clock after the input changes. Registered outputs take
+their reset values one edge later, at the fourth. Both resets must be held
 low for at least 8 cycles of their own clock, and both clocks must run
 during that time.
 
@@ -58,7 +59,9 @@ The core side of the register port handshake is reset by ``reg_rst_n``, not
 by ``rst_n``. An access that was acknowledged before a core reset keeps its
 result. The core starts no new access while it is in reset, so a request
 raised during a core reset waits, and is served after the reset ends with
-the reset values of the registers.
+the reset values of the registers. An access in flight when a core reset
+takes effect is acknowledged, and is applied either before the reset, which
+then clears a write, or after the reset ends.
 
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,8 +244,8 @@ five ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
 Register map
 ~~~~~~~~~~~~
 
-Addresses not listed read as zero and ignore writes. All registers reset to
-zero on a core reset.
+Addresses not listed, and bits outside the listed fields, read as zero and
+ignore writes. All registers reset to zero on a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +323,11 @@ which the beat that filled it was on ``link_in``. The block latency is
 counted from that read to the cycle in which the block's first result beat is
 offered (``res_valid`` rising), and must be at most 350 cycles.
 
+When the last condition met is a free result half, the first read is issued
+in the third cycle after the cycle in which the last beat of the block two
+before is transferred. A CONTROL write that sets RUN lets a waiting block
+start before its acknowledge rises.
+
 Throughput is measured with both buffers loaded before RUN is set, as the
 65,536 multiply-accumulates of one block divided by the number of cycles
 between the first beats of two back-to-back blocks. With 260 cycles a block,
@@ -337,8 +345,8 @@ Requests on one resource
      - The later beat's data stand, and the index counts once.
    * - A beat for a full or computing buffer
      - The beat is dropped and FLAGS.OVERRUN is set. The buffer is unchanged.
-   * - A beat for the buffer whose last K-step is read in the same cycle
-     - The buffer is still computing in that cycle: the beat is dropped with OVERRUN.
+   * - A beat for a buffer at the end of its block
+     - A beat on ``link_in`` in the cycle in which the buffer's last K-step is read: dropped with OVERRUN. A beat on ``link_in`` in the next cycle is kept.
    * - FORMAT written while a block runs
      - The running block keeps its formats. Blocks that start later take the new value of their own buffer's fields.
    * - Both buffers full while a block runs
