@@ -231,7 +231,8 @@ early-top: $(TOP)/1_synth.v
 
 # TESTS
 # What CI runs, as the README says: the model, signoff's function checks at both levels, the tile
-# through placement with the floorplan check, and early sign-off at both levels.
+# through placement with the floorplan check, early sign-off at both levels, and the top's floorplan
+# check with its self-test (flow/top.mk).
 .PHONY: test
 test:
 	$(PYTHON) tests/ci.py --threads $(NUM_THREADS)

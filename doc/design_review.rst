@@ -122,11 +122,12 @@ runs are named by their ``+test=`` argument (``tb/caloundra_gemm_tb.sv``).
        top's via stacks. With one M8 strap per tile row that adds about 1.9%,
        for about 4.1% in total against 3%.
      - serious
-     - M8 at a pitch of at most 37 um over the array, two VDD and two VSS
-       straps per tile row. The tile's IR run is fed at the via-stack points on
-       M5.
-     - signoff ``ir`` at both levels with those sources; the M8 pitch is
-       held by the floorplan check. Release 1.0 (r24): tile 0.098% on VDD
+     - M8 at a pitch of at most 37 um over the array, at least two VDD and
+       two VSS straps per tile row (nine pairs at 9.6 um). The tile's IR run is
+       fed at the via-stack points on M5.
+     - signoff ``ir`` at both levels with those sources; the M8 and M9
+       pitch over the array is held by ``make top-check``
+       (``flow/check_floorplan.py``). Release 1.0 (r24): tile 0.098% on VDD
        and 0.090% on VSS, top 2.01% and 2.03%
    * - B3
      - A 12 um north band holds about 437 tracks against the 548 link and B

@@ -325,15 +325,16 @@ measured figures: the tile drops 0.70% fed over all its straps (r12) and
 bump model below (r15), so the top needs the larger share. The tile
 has M1 and M2 rails and M5 strap pairs as its power pins, close enough that
 the top's via stacks land on them wherever its M8 straps cross. The top runs
-M8 and M9 straps at a pitch of at most 37 um over the array, centred on the
-channels, so that every tile sees the same via stacks, and drops to the tile
-straps and the SRAM supply pins with via stacks. For analysis each 256 x 128
+M8 and M9 strap pairs at a pitch of at most 37 um over the array (9.6 um, a
+ninth of the tile pitch, one pair centred on each channel), so that every
+tile sees the same via stacks, and drops to the tile straps and the SRAM
+supply pins with via stacks. For analysis each 256 x 128
 SRAM draws 2.5 mW and each 64 x 64 SRAM 1.2 mW.
 
 The IR-drop runs feed each level where its supply really enters:
 
 - the top at bumps on its M9 straps, each rail's bumps on a square grid of
-  57.6 um (two M9 pair pitches), the VSS grid offset by half a pitch from the
+  57.6 um (six M9 pair pitches), the VSS grid offset by half a pitch from the
   VDD grid;
 - the tile at the via stacks that the top's M8 straps drop on its M5 straps,
   30 points a rail, the same in every tile.

@@ -62,6 +62,72 @@ top: top-place
 clean-top:
 	rm -rf $(TOP)
 
+# FLOORPLAN CHECK
+# The top is floorplanned through its power grid with the placed tile's views, as CI has them, in a
+# folder of its own, so that the top's own stages keep the routed tile's views and do not rerun after a
+# check. The rules match the main stages with the folder changed.
+TOP_ESTIMATE := $(TOP)/estimate
+
+$(TOP_ESTIMATE)/stamps/floorplan: $(BUILD)/%/estimate/stamps/floorplan: $(BUILD)/%/1_synth.v $$($$*_MACRO_VIEWS) FORCE
+	$(call stamp,$< $($*_FLOORPLAN) flow/floorplan.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) \
+	  $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),\
+	  $($*_UTILIZATION) $($*_CORE_SIDE) $(TAP_DISTANCE) $(STRAP_WIDTH) $(STRAP_SPACING) $(STRAP_PITCH) $(STRAP_OFFSET))
+
+$(TOP_ESTIMATE)/2_1_floorplan.odb: $(BUILD)/%/estimate/2_1_floorplan.odb: $(BUILD)/%/estimate/stamps/floorplan
+	mkdir -p $(@D)/logs $(@D)/reports
+	DESIGN=$* NETLIST=$(BUILD)/$*/1_synth.v OUTPUT=$(@D)/2_1_outline.odb UTILIZATION=$($*_UTILIZATION) CORE_SIDE=$($*_CORE_SIDE) $(macro_env) \
+	  $(OPENROAD) -python -exit -threads $(NUM_THREADS) -no_splash $($*_FLOORPLAN) 2>&1 | tee $(@D)/logs/2_1_outline.log
+	DESIGN=$* INPUT=$(@D)/2_1_outline.odb OUTPUT=$@ SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports $(macro_env) \
+	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/floorplan.tcl 2>&1 | tee $(@D)/logs/2_1_floorplan.log
+
+$(TOP_ESTIMATE)/stamps/pdn: $(BUILD)/%/estimate/stamps/pdn: $(BUILD)/%/estimate/2_1_floorplan.odb FORCE
+	$(call stamp,$< $($*_PDN) flow/common.tcl,$(STRAP_WIDTH) $(STRAP_SPACING) $(STRAP_PITCH) $(STRAP_OFFSET))
+
+$(TOP_ESTIMATE)/2_2_pdn.odb: $(BUILD)/%/estimate/2_2_pdn.odb: $(BUILD)/%/estimate/stamps/pdn
+	DESIGN=$* INPUT=$(@D)/2_1_floorplan.odb OUTPUT=$@ REPORT_DIR=$(@D)/reports $(macro_env) \
+	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash $($*_PDN) 2>&1 | tee $(@D)/logs/2_2_pdn.log
+
+$(TOP)/stamps/check_estimate: $(TOP_ESTIMATE)/2_2_pdn.odb FORCE
+	$(call stamp,$< flow/check_floorplan.py,$(caloundra_gemm_TOP_LAYER))
+
+$(TOP)/reports/2_2_check_floorplan.rpt: $(TOP)/stamps/check_estimate
+	mkdir -p $(@D)
+	DESIGN=caloundra_gemm INPUT=$(TOP_ESTIMATE)/2_2_pdn.odb TOP_LAYER=$(caloundra_gemm_TOP_LAYER) \
+	  $(OPENROAD) -python -exit -threads $(NUM_THREADS) -no_splash flow/check_floorplan.py 2>&1 | tee $@.tmp
+	mv $@.tmp $@
+
+# The self-test checks two copies of the database, one with a result pin moved to the north edge and
+# one with an operand SRAM turned back to R0, and each must fail on that alone.
+TOP_SELFTEST := $(TOP)/selftest
+TOP_SELFTEST_PORT := res_valid
+TOP_SELFTEST_SRAM := u_operand_buffer.g_buffer\[0\].g_operand\[1\].g_half\[0\].u_ram.u_macro
+top_selftest_pin_message := pins on their edges and layers: $(TOP_SELFTEST_PORT) (north, M5)
+top_selftest_sram_message := operand SRAMs mirrored (MY) with their pins facing east: $(subst \,,$(TOP_SELFTEST_SRAM)) (R0, pins west)
+
+# $(1) case, $(2) damage settings, $(3) the expected failure
+define top_check_selftest
+INPUT=$(TOP_ESTIMATE)/2_2_pdn.odb OUTPUT=$(TOP_SELFTEST)/$(1).odb $(2) \
+  $(OPENROAD) -python -exit -threads $(NUM_THREADS) -no_splash flow/damage_floorplan.py 2>&1 | tee $(TOP_SELFTEST)/$(1)_damage.log
+if DESIGN=caloundra_gemm INPUT=$(TOP_SELFTEST)/$(1).odb TOP_LAYER=$(caloundra_gemm_TOP_LAYER) \
+  $(OPENROAD) -python -exit -threads $(NUM_THREADS) -no_splash flow/check_floorplan.py > $(TOP_SELFTEST)/$(1)_check.log 2>&1; then \
+  cat $(TOP_SELFTEST)/$(1)_check.log; echo "selftest: the floorplan check passed the top with $(1)"; exit 1; fi
+cat $(TOP_SELFTEST)/$(1)_check.log
+grep -F '$(3)' $(TOP_SELFTEST)/$(1)_check.log | grep -q '^check_floorplan: FAIL' \
+  || { echo "selftest: the floorplan check failed the top with $(1) without the expected message"; exit 1; }
+[ "$$(grep -c FAIL $(TOP_SELFTEST)/$(1)_check.log)" -eq 1 ] || { echo "selftest: the check failed more than $(1)"; exit 1; }
+echo "selftest: the floorplan check caught the top with $(1)"
+endef
+
+.PHONY: top-check top-check-selftest
+top-check:
+	$(MAKE) $(TOP)/reports/2_2_check_floorplan.rpt TILE_VIEW_SOURCE=3_place
+
+top-check-selftest:
+	$(MAKE) $(TOP_ESTIMATE)/2_2_pdn.odb TILE_VIEW_SOURCE=3_place
+	mkdir -p $(TOP_SELFTEST)
+	$(call top_check_selftest,moved_pin,PORT='$(TOP_SELFTEST_PORT)',$(top_selftest_pin_message))
+	$(call top_check_selftest,turned_sram,INSTANCE='$(TOP_SELFTEST_SRAM)',$(top_selftest_sram_message))
+
 # HAND-OFF VIEWS
 # The views for chip integration, from the routed top: GDS, abstract, Liberty at each corner (one session
 # each), netlist, SPEF, the constraints of both modes with their port delays as numbers at each corner, and

@@ -27,6 +27,7 @@ GROUPS = [
     [
         ("flow_gemm_tile", ["make", "flow-ci", "NUM_THREADS={threads}"], 60),
         ("early", ["make", "early", "NUM_THREADS={threads}"], 60),
+        ("floorplan_caloundra_gemm", ["make", "top-check", "top-check-selftest", "NUM_THREADS={threads}"], 20),
     ],
 ]
 
