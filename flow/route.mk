@@ -96,20 +96,37 @@ $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.spef FORCE
 	  $(if $($*_CLOCK_ECO),$($*_CLOCK_ECO) flow/top_clock_balance.tcl),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) \
 	  $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_TARGET_PS) $(ECO_SLEW_MARGIN_PCT) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_ECO_MAX_LEAF_STEPS) $(CLOCK_ECO_TILE_ALLOWANCE_PS) $(CLOCK_ECO_SPREAD_SLACK_PS) $(CLOCK_ECO_PASSES)))
 
-$(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco
+$(BUILD)/%/6_1_eco.odb: $(BUILD)/%/stamps/eco
 	$(if $($*_CLOCK_ECO),DESIGN=$* INPUT=$(@D)/5_route.odb SPEF_INPUT=$(@D)/5_route.spef SDC_FUNC=$($*_SDC_FUNC) \
 	  REPORT_DIR=$(@D)/reports CLOCK_ECO_PLAN=$(@D)/reports/6_eco_clock.plan CLOCK_VT=$($*_CLOCK_VT) $(macro_env) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash $($*_CLOCK_ECO) 2>&1 | tee $(@D)/logs/6_eco_clock.log)
 	rm -f $(@D)/reports/6_eco_rerouted
-	DESIGN=$* INPUT=$(@D)/5_route.odb OUTPUT=$@ DEF_OUTPUT=$(@D)/final.def SPEF_INPUT=$(@D)/5_route.spef \
-	SPEF_OUTPUT=$(@D)/final.spef NETLIST_OUTPUT=$(@D)/final.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
+	DESIGN=$* INPUT=$(@D)/5_route.odb OUTPUT=$@ DEF_OUTPUT=$(@D)/6_1_eco.def SPEF_INPUT=$(@D)/5_route.spef \
+	SPEF_OUTPUT=$(@D)/6_1_eco.spef NETLIST_OUTPUT=$(@D)/6_1_eco.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports \
 	TOP_LAYER=$($*_TOP_LAYER) CLOCK_ECO=$($*_CLOCK_ECO) CLOCK_VT=$($*_CLOCK_VT) $(macro_env) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/eco.tcl 2>&1 | tee $(@D)/logs/6_eco.log
 	if [ -f $(@D)/reports/6_eco_rerouted ]; then \
-	  DESIGN=$* INPUT=$@ OUTPUT=$@ DEF_OUTPUT=$(@D)/final.def SPEF_OUTPUT=$(@D)/final.spef \
-	  NETLIST_OUTPUT=$(@D)/final.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports $(macro_env) \
+	  DESIGN=$* INPUT=$@ OUTPUT=$@ DEF_OUTPUT=$(@D)/6_1_eco.def SPEF_OUTPUT=$(@D)/6_1_eco.spef \
+	  NETLIST_OUTPUT=$(@D)/6_1_eco.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports $(macro_env) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/eco_finish.tcl 2>&1 \
 	  | tee $(@D)/logs/6_eco_finish.log; fi
+
+$(BUILD)/%/6_1_eco.def $(BUILD)/%/6_1_eco.spef $(BUILD)/%/6_1_eco.v: $(BUILD)/%/6_1_eco.odb ;
+
+# LAST HOLD MISSES
+# A delay cell in front of each endpoint that still misses hold on the ECO's extraction, with only its
+# nets routed again (flow/eco_hold.tcl). Without a miss the files are copied unchanged.
+$(BUILD)/%/stamps/eco_hold: $(BUILD)/%/6_1_eco.odb $(BUILD)/%/6_1_eco.spef FORCE
+	$(call stamp,$< $(BUILD)/$*/6_1_eco.spef $(BUILD)/$*/6_1_eco.def $(BUILD)/$*/6_1_eco.v flow/eco_hold.tcl \
+	  flow/eco_common.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) \
+	  $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) \
+	  $(ECO_HOLD_MARGIN_PS) $(VT_LIST))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco_hold
+	DESIGN=$* INPUT=$(@D)/6_1_eco.odb OUTPUT=$@ DEF_INPUT=$(@D)/6_1_eco.def DEF_OUTPUT=$(@D)/final.def \
+	  SPEF_INPUT=$(@D)/6_1_eco.spef SPEF_OUTPUT=$(@D)/final.spef NETLIST_INPUT=$(@D)/6_1_eco.v \
+	  NETLIST_OUTPUT=$(@D)/final.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports TOP_LAYER=$($*_TOP_LAYER) $(macro_env) \
+	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/eco_hold.tcl 2>&1 | tee $(@D)/logs/6_eco_hold.log
 
 $(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 
