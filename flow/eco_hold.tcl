@@ -74,9 +74,10 @@ dict for {pin slack} $misses {
   if {[llength [get_pins -quiet $pin]] == 0} {
     utl::error FLW 127 "hold misses at port $pin ($slack ps), which takes no delay cell"
   }
-  set name eco_last_hold_$index
-  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin] -buffer_name $name \
-    -net_name ${name}_net
+  # insert_buffer appends a number to the names that it is given.
+  set added [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin] \
+    -buffer_name eco_last_hold_$index -net_name eco_last_hold_net_$index]
+  set name [get_full_name $added]
   set inst [$block findInst $name]
   foreach cell $delay_cells {
     $inst swapMaster [[ord::get_db] findMaster $cell]
