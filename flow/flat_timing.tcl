@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach name {CORNER VIEW ANALYSIS} {
+foreach name {CORNER VIEW ANALYSIS MODE} {
   if {![info exists ::env($name)]} {
     set ::env($name) ""
   }
@@ -7,6 +7,7 @@ foreach name {CORNER VIEW ANALYSIS} {
 set corner $::env(CORNER)
 set view $::env(VIEW)
 set analysis $::env(ANALYSIS)
+set mode [expr {$::env(MODE) eq "" ? "func" : $::env(MODE)}]
 if {![info exists check_name]} {
   set check_name flat_timing
 }
@@ -31,6 +32,9 @@ proc require {names} {
 
 if {$corner ni {ss tt ff}} {
   fail "CORNER must be ss, tt or ff"
+}
+if {$mode ni {func shift}} {
+  fail "MODE must be func or shift"
 }
 if {$analysis ni {both compare load} || ($analysis ne "compare" && $view eq "top_model") || ($analysis eq "load" && $view ne "flat")} {
   fail "no $analysis analysis of the $view view"
@@ -67,7 +71,7 @@ foreach lib $::env(MEMORY_LIBS) {
 set supplies {VDD VSS}
 
 # NETLIST
-# The top model is timed inside a shell whose ports are the model's own, so that the functional SDC
+# The top model is timed inside a shell whose ports are the model's own, so that the mode's SDC
 # applies unchanged.
 if {$view eq "top_model"} {
   read_liberty $::env(TOP_LIB)
@@ -187,7 +191,7 @@ proc read_constraints {sdc} {
 # The comparison counts port delays from the clock port's edge, because the mean register arrival
 # that the SDC counts them from moves with what a view exposes (every register flat, the top's alone
 # with tile models, none in the top model), and a reference register would also bring a clock
-# reconvergence credit that the models can't give. The functional SDC is read over this one
+# reconvergence credit that the models can't give. The mode's own SDC is read over this one
 # afterwards for the report.
 proc slack_value {object property} {
   set value [get_property $object $property]
@@ -317,7 +321,7 @@ if {$analysis in {both load}} {
 # REPORT
 if {$analysis eq "both"} {
   set channel [open $report.rpt w]
-  puts $channel "$view timing at $corner, functional SDC"
+  puts $channel "$view timing at $corner, $mode mode"
   puts $channel "drivers with loads and no parasitics: [llength $unannotated] [lrange $unannotated 0 4]"
   foreach {side label} {max setup min hold} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]

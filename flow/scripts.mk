@@ -67,56 +67,75 @@ endef
 
 # FLAT TIMING
 # Each flat run writes the slacks at the tile pins and the top's ports and then reports timing
-# under the functional SDC. The model runs write the same slacks with the tile's and the top's
-# Liberty views, and flow/flat_timing.py compares them.
+# under the mode's SDC. The model runs write the same slacks with the tile's and the top's
+# Liberty views, and flow/flat_timing.py compares them. Both modes are compared: the scan arcs of
+# the views are off in the functional mode, where scan_en is held low.
 FLAT = $(SCRIPTS)/flat_timing
+FLAT_MODES ?= func shift
 MATCH_LIMIT_PS ?= 10
 TOP_MODELS ?= required
 
 flat_environment = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
   TILE_SPEF=$(FLAT_TILE_SPEF) MEMORY_LIBS="$(script_memory_libs)" SDC=$(SCRIPT_SDC)
-flat_run = VIEW=$$0 ANALYSIS=$$1 CORNER=$$2 TILE_LIB=$(FLAT_TILE_VIEWS)_$$2.lib TOP_LIB=$(TOP_MODEL_VIEWS)_$$2.lib \
-  $(STA) -no_splash -threads 1 -exit flow/flat_timing.tcl > $$OUTPUT_DIR/$$0_$$1_$$2.log 2>&1
-flat_jobs = $(foreach corner,$(SCRIPT_CORNERS),flat,both,$(corner))
-model_jobs = $(foreach corner,$(SCRIPT_CORNERS),tile_model,both,$(corner) \
-  $(if $(filter skip,$(TOP_MODELS)),,top_model,compare,$(corner)))
+flat_run = VIEW=$$0 ANALYSIS=$$1 CORNER=$$2 MODE=$$3 SDC=constraints/caloundra_gemm_$$3.sdc OUTPUT_DIR=$(FLAT)/$$3 \
+  TILE_LIB=$(FLAT_TILE_VIEWS)_$$2.lib TOP_LIB=$(TOP_MODEL_VIEWS)_$$2.lib \
+  $(STA) -no_splash -threads 1 -exit flow/flat_timing.tcl > $(FLAT)/$$3/$$0_$$1_$$2.log 2>&1
+flat_jobs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(SCRIPT_CORNERS),flat,both,$(corner),$(mode)))
+model_jobs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(SCRIPT_CORNERS),tile_model,both,$(corner),$(mode) \
+  $(if $(filter skip,$(TOP_MODELS)),,top_model,compare,$(corner),$(mode))))
 
 .PHONY: flat-timing flat-timing-selftest
 flat-timing:
 	$(call write_netlists,flat_timing)
 	rm -rf $(FLAT)
-	mkdir -p $(FLAT)
-	export $(flat_environment) OUTPUT_DIR=$(FLAT); \
+	mkdir -p $(addprefix $(FLAT)/,$(FLAT_MODES))
+	export $(flat_environment); \
 	$(call run_corners,$(flat_jobs),$(flat_run)); \
 	$(call run_corners,$(model_jobs),$(flat_run))
-	$(PYTHON) flow/flat_timing.py --dir $(FLAT) --limit $(MATCH_LIMIT_PS) --top-views $(TOP_MODELS) \
-	  --out $(SCRIPTS)/flat_timing.rpt
+	$(PYTHON) flow/flat_timing.py --dir $(FLAT) --modes $(FLAT_MODES) --limit $(MATCH_LIMIT_PS) \
+	  --top-views $(TOP_MODELS) --out $(SCRIPTS)/flat_timing.rpt
 
-# The tile's FF view against flat timing at SS must fail the comparison, and a run without the
-# tile's SPEF must stop. The first needs the flat data of an earlier make flat-timing.
+# The tile's FF view against flat timing at SS must fail the comparison, a run without the tile's SPEF
+# must stop, and the shift comparison must fail when its runs read the functional SDC, which switches
+# the scan paths off in both views. The first two need the data of an earlier make flat-timing.
 FLAT_SELFTEST = $(SCRIPTS)/selftest/flat_timing
+selftest_run = $(STA) -no_splash -threads 1 -exit flow/flat_timing.tcl
 
 flat-timing-selftest:
 	$(call write_netlists,flat_timing_selftest)
 	rm -rf $(FLAT_SELFTEST)
-	mkdir -p $(FLAT_SELFTEST)
+	mkdir -p $(FLAT_SELFTEST)/swapped/func $(FLAT_SELFTEST)/unswitched/shift
 	if env $(flat_environment) TILE_SPEF=$(FLAT_SELFTEST)/missing.spef OUTPUT_DIR=$(FLAT_SELFTEST) VIEW=flat \
-	  ANALYSIS=both CORNER=ss $(STA) -no_splash -threads 1 -exit flow/flat_timing.tcl > $(FLAT_SELFTEST)/missing.log 2>&1; then \
+	  ANALYSIS=both CORNER=ss $(selftest_run) > $(FLAT_SELFTEST)/missing.log 2>&1; then \
 	  echo "selftest: flat timing ran without the tile's SPEF"; exit 1; fi
 	grep '^flat_timing ss: FAIL TILE_SPEF: .*missing.spef does not exist' $(FLAT_SELFTEST)/missing.log
-	[ -f $(FLAT)/compare_flat_ss.csv ] && [ -f $(FLAT)/flat_ss.rpt ] \
-	  || { echo "selftest: FAIL no flat data at SS, run make flat-timing first"; exit 1; }
-	cp $(FLAT)/compare_flat_ss.csv $(FLAT)/flat_ss.rpt $(FLAT_SELFTEST)/
-	env $(flat_environment) TILE_LIB=$(FLAT_TILE_VIEWS)_ff.lib OUTPUT_DIR=$(FLAT_SELFTEST) VIEW=tile_model \
-	  ANALYSIS=compare CORNER=ss $(STA) -no_splash -threads 1 -exit flow/flat_timing.tcl > $(FLAT_SELFTEST)/swapped.log 2>&1
-	rm $(FLAT_SELFTEST)/missing.log
-	if $(PYTHON) flow/flat_timing.py --dir $(FLAT_SELFTEST) --corners ss --limit $(MATCH_LIMIT_PS) --top-views skip \
-	  --out $(FLAT_SELFTEST)/flat_timing.rpt > /dev/null; then \
+	for mode in func shift; do \
+	  [ -f $(FLAT)/$$mode/compare_flat_ss.csv ] && [ -f $(FLAT)/$$mode/flat_ss.rpt ] \
+	    || { echo "selftest: FAIL no $$mode flat data at SS, run make flat-timing first"; exit 1; }; \
+	done
+	cp $(FLAT)/func/compare_flat_ss.csv $(FLAT)/func/flat_ss.rpt $(FLAT_SELFTEST)/swapped/func/
+	env $(flat_environment) TILE_LIB=$(FLAT_TILE_VIEWS)_ff.lib OUTPUT_DIR=$(FLAT_SELFTEST)/swapped/func VIEW=tile_model \
+	  ANALYSIS=compare CORNER=ss $(selftest_run) > $(FLAT_SELFTEST)/swapped/func/swapped.log 2>&1
+	if $(PYTHON) flow/flat_timing.py --dir $(FLAT_SELFTEST)/swapped --modes func --corners ss --limit $(MATCH_LIMIT_PS) \
+	  --top-views skip --out $(FLAT_SELFTEST)/swapped.rpt > /dev/null; then \
 	  echo "selftest: flat timing passed the FF tile view at SS"; exit 1; fi
-	tail -n 1 $(FLAT_SELFTEST)/flat_timing.rpt
-	tail -n 1 $(FLAT_SELFTEST)/flat_timing.rpt | grep -q '^flat_timing: FAIL.*tile pins at ss: [0-9]* setup slacks differ' \
+	tail -n 1 $(FLAT_SELFTEST)/swapped.rpt
+	tail -n 1 $(FLAT_SELFTEST)/swapped.rpt | grep -q '^flat_timing: FAIL.*func tile pins at ss: [0-9]* setup slacks differ' \
 	  || { echo "selftest: flat timing failed without the expected message"; exit 1; }
-	echo "selftest: flat timing caught the missing SPEF and the FF tile view at SS"
+	cp $(FLAT)/shift/flat_ss.rpt $(FLAT_SELFTEST)/unswitched/shift/
+	for view in flat tile_model; do \
+	  env $(flat_environment) TILE_LIB=$(FLAT_TILE_VIEWS)_ss.lib OUTPUT_DIR=$(FLAT_SELFTEST)/unswitched/shift VIEW=$$view \
+	    ANALYSIS=compare CORNER=ss MODE=shift SDC=constraints/caloundra_gemm_func.sdc $(selftest_run) \
+	    > $(FLAT_SELFTEST)/unswitched/shift/$$view.log 2>&1; \
+	done
+	if $(PYTHON) flow/flat_timing.py --dir $(FLAT_SELFTEST)/unswitched --modes shift --corners ss --limit $(MATCH_LIMIT_PS) \
+	  --top-views skip --out $(FLAT_SELFTEST)/unswitched.rpt > /dev/null; then \
+	  echo "selftest: the shift comparison passed with scan_en held low"; exit 1; fi
+	tail -n 1 $(FLAT_SELFTEST)/unswitched.rpt
+	grep -q '^  tile scan_out\*: 16 items, 16 not timed' $(FLAT_SELFTEST)/unswitched.rpt \
+	  && tail -n 1 $(FLAT_SELFTEST)/unswitched.rpt | grep -q '^flat_timing: FAIL.*shift ss: 16 tile items scan_out\* untimed' \
+	  || { echo "selftest: the shift comparison failed without the expected message"; exit 1; }
+	echo "selftest: flat timing caught the missing SPEF, the FF tile view at SS and the scan paths switched off"
 
 # CLOCK INSERTION
 CLOCK_INSERTION = $(SCRIPTS)/clock_insertion

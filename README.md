@@ -166,8 +166,10 @@ make test
 runs what CI runs (`.ci/run`): the model's self-test with the check that the
 committed cases regenerate byte for byte, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the tile through
-placement with the floorplan check and its own failing case, and `signoff
-run --early` at both levels. It ends with a line `ci: N passed, M failed`.
+placement with the floorplan check and its own failing case, `signoff
+run --early` at both levels, and the top through its power grid with the
+top's floorplan check and its two failing cases (`make top-check
+top-check-selftest`). It ends with a line `ci: N passed, M failed`.
 
 `make signoff` rebuilds both levels from the RTL to GDS, passes each routed
 database through the ECO stage (`flow/eco.tcl`: at the top, the clock tree
@@ -194,7 +196,7 @@ into `handoff/`.
 
 | Target | Checks |
 |---|---|
-| `flat-timing` | setup and hold flat across the hierarchy at each corner, and the Liberty views within 10 ps of flat timing on interface paths |
+| `flat-timing` | setup and hold flat across the hierarchy at each corner, and the Liberty views within 10 ps of flat timing on interface paths, in the functional and scan shift modes |
 | `clock-insertion` | flat insertion at most 595 ps and skew at most 100 ps at each corner, tiles included; skew without the derate on the trunk that two flops share, with the whole-path figure reported beside it |
 | `abutment` | link pins of two abutted macros meet, with setup and hold across the link |
 | `vt-mix` | SLVT at most 35% per level and overall |
