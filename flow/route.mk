@@ -115,7 +115,8 @@ $(BUILD)/%/6_1_eco.def $(BUILD)/%/6_1_eco.spef $(BUILD)/%/6_1_eco.v: $(BUILD)/%/
 
 # LAST HOLD MISSES
 # A delay cell in front of each endpoint that still misses hold on the ECO's extraction, with only its
-# nets routed again (flow/eco_hold.tcl). Without a miss the files are copied unchanged.
+# nets routed again (flow/eco_hold.tcl). Without a miss the files are copied unchanged, and they are
+# touched here since a copy keeps the old file times.
 $(BUILD)/%/stamps/eco_hold: $(BUILD)/%/6_1_eco.odb $(BUILD)/%/6_1_eco.spef FORCE
 	$(call stamp,$< $(BUILD)/$*/6_1_eco.spef $(BUILD)/$*/6_1_eco.def $(BUILD)/$*/6_1_eco.v flow/eco_hold.tcl \
 	  flow/eco_common.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) \
@@ -127,6 +128,7 @@ $(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco_hold
 	  SPEF_INPUT=$(@D)/6_1_eco.spef SPEF_OUTPUT=$(@D)/final.spef NETLIST_INPUT=$(@D)/6_1_eco.v \
 	  NETLIST_OUTPUT=$(@D)/final.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports TOP_LAYER=$($*_TOP_LAYER) $(macro_env) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/eco_hold.tcl 2>&1 | tee $(@D)/logs/6_eco_hold.log
+	touch $@ $(@D)/final.def $(@D)/final.spef $(@D)/final.v
 
 $(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 
