@@ -1,7 +1,7 @@
 # ECO STAGE, LAST HOLD MISSES
 # Runs on the database that flow/eco.tcl and flow/eco_finish.tcl wrote. Where an endpoint still misses
-# hold at some corner on the extracted parasitics, a delay cell goes in front of it and only the nets
-# that changed are routed again. Without a miss the database passes through unchanged. The ECO stage
+# hold at some corner on the extracted parasitics, a delay cell goes in front of it and every signal
+# wire is routed again from the guides. Without a miss the database passes through unchanged. The ECO stage
 # repairs hold with estimated wires on its new cells and then routes every wire again, so a few endpoints
 # can still miss on the new extraction.
 source flow/common.tcl
@@ -124,14 +124,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Every signal wire is taken out, as in flow/eco.tcl. With only the touched nets open, the router
+# stopped on r31's top with DRT-1231 at a scan enable pin beside a new delay cell, whose net was untouched.
 global_route -end_incremental
-dict for {name net} $touched {
+set destroyed 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-utl::info FLW 130 "[dict size $misses] delay cells added, [dict size $touched] nets to route"
+utl::info FLW 130 "[dict size $misses] delay cells added on [dict size $touched] nets, $destroyed wires removed"
 
 # FILL AND ROUTE
 set fill_cells {}
@@ -172,5 +176,5 @@ write_spef $::env(SPEF_OUTPUT)
 foreach scene {ss tt ff} {
   read_spef -corner $scene $::env(SPEF_OUTPUT)
 }
-puts $channel "delay cells added: [dict size $misses], nets routed again: [dict size $touched], router violations: $violations"
+puts $channel "delay cells added: [dict size $misses], wires routed again: $destroyed, router violations: $violations"
 timing_after $channel
