@@ -191,8 +191,11 @@ equal a rebuild. The tile's Liberty and the top's carry interface arcs
 measured through the timer at the slew and load index points, with the
 derates of the functional constraints inside the checks and an early and a
 late clock-to-output arc. On r24 (release 1.0) they match flat timing within 10 ps on
-every interface path at SS, TT and FF (``make flat-timing``): the tile's
-pins within 5.5 ps, the top's ports within 9.8 ps (setup at SS).
+every interface path at SS, TT and FF in the functional mode (``make
+flat-timing``): the tile's pins within 5.5 ps, the top's ports within 9.8 ps
+(setup at SS). The views carry no ``scan_en`` condition on their data-pin
+checks and arcs, so in the scan shift mode they also time functional paths
+that are off there; their shift-mode comparison with flat timing is open.
 On r16 the top's ``scan_in[13]`` had differed by 13.5 ps at SS.
 
 The top's abstract leaves M8 and M9 open between its straps: OpenROAD's

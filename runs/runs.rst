@@ -458,7 +458,27 @@ SRAMs for the top).
      - not run
      - not read
      - r28
+   * - r13
+     - gemm_tile
+     - r31: release 1.1 build, clean make signoff at d3c66ee (12 threads); whole sign-off: SIGNOFF PASS, 26 checks; signoff run --release: PASS, 27 checks
+     - +30.8
+     - 0.0
+     - +7.0 ps (sign-off, all modes and corners)
+     - 0
+     - 0 router; sign-off drc passed
+     - 3,575
+     - r31
+   * - t24
+     - caloundra_gemm
+     - r31: release 1.1 build; ECO stage (full reroute) left hold -11.8 ps at FF; last hold round (2 delay cells, every wire routed again) at 4a7cd48; whole sign-off: SIGNOFF FAIL on clocks alone (19 clock pins over the slew limit), 28 checks passed; flat skew 115.7 ps at SS
+     - +28.6
+     - 0.0
+     - +0.4 ps (sign-off, all modes and corners)
+     - 0
+     - 0 router; sign-off drc passed
+     - 4,573
+     - r31
 
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
-in r10, r11, r13, r14 and r15, and ECO trials on copies of r19's in r21, and the port-buffer trial on a copy of r24's in r25. The release 1.1 trials (r26 to r30) are recorded in r26, r27 and r28. r22's results were lost with its machine; r23 repeats them from a clean clone.
+in r10, r11, r13, r14 and r15, and ECO trials on copies of r19's in r21, and the port-buffer trial on a copy of r24's in r25. The release 1.1 trials (r26 to r30) are recorded in r26, r27 and r28, and its build in r31. r22's results were lost with its machine; r23 repeats them from a clean clone.

@@ -36,50 +36,74 @@ Every figure in the targets table is r24's unless its row names another
 run. Figures of the top rest on the SRAMs' typical-only views and are
 estimates.
 
-## Release 1.1 work (landed, not yet built)
+## Release 1.1 (built in r31, not signed off)
 
 Release 1.1 takes out the top's idle power and the cells that serve no
 function, buffers every port, and finds the cause of the top's hold cells,
-with the same limits. Its changes are in the default build from commit
-`8e361ea`; none of them has been routed or signed off yet. The
-figures come from trials at the tree stage and are estimates:
+with the same limits. r31 ([runs/r31_release_1_1_build.rst](runs/r31_release_1_1_build.rst))
+built it with `make signoff NUM_THREADS=12 SIGNOFF_ARGS=--record` from a
+clean clone of `d3c66ee`, and went on from the ECO stage at `4a7cd48` once
+the flow had a last hold round (`flow/eco_hold.tcl`): the ECO stage's full
+reroute had left two scan hops at -11.8 ps of hold at FF.
+
+- **gemm_tile: SIGNOFF PASS** (26 checks), and `signoff run --release`
+  PASS (27 checks): setup +30.8 ps at SS, hold +7.0 ps at FF.
+- **caloundra_gemm: SIGNOFF FAIL** on one check, `clocks`: 19 flops behind
+  the sequencer's gate see a clock slew of up to 128.9 ps at TT against
+  60 ps, on two leaf nets of that gate's tree that reach 130 um and 85 um
+  from their drivers. Timing passes: setup and hold in all three modes at
+  SS, TT and FF, hold +0.4 ps at FF.
+- **Project checks**: `flat-timing` fails in the new scan shift comparison
+  (the functional mode passes), and `clock-insertion` fails on the flat
+  skew at SS (115.7 ps against 100 ps); the other project checks had not
+  finished when the record was written.
+- `handoff/` keeps release 1.0's views, since r31's top is not signed off;
+  `runs/signoff.csv` holds r31's figures.
+
+What release 1.1 changes, with r31's figures against release 1.0's r24
+(figures of the top rest on the SRAMs' typical-only views and are
+estimates):
+
+| Figure | Release 1.0 (r24) | Release 1.1 build (r31) |
+|---|---|---|
+| Setup at SS, tile and top (sign-off) | +23.5 ps, +23.6 ps | +30.8 ps, +28.6 ps |
+| Hold at FF, tile and top (sign-off) | +11.9 ps, +6.4 ps | +7.0 ps, +0.4 ps |
+| Flat setup at SS, hold at FF | +12.2 ps, +6.4 ps | +17.0 ps, +0.4 ps |
+| Flat clock skew judged at SS (limit 100 ps), insertion | 86.1 ps, at most 416.2 ps | 115.7 ps, at most 535.3 ps |
+| Clock slew at the flops (60 ps at TT) | no pin over | 19 pins over, worst 128.9 ps |
+| Hold cells of the top's tree stage | 5,025 | 1,561 |
+| Port buffers | tile: HB3xp67 delay cells | tile: 359 BUFx4f; top: 158 BUFx4f |
+| Cells placed and routed, tile and top's own | 29,644, 34,894 | 28,596, 32,710 |
+| Sign-off power at TT, tile and top | 3.35 mW, 139.48 mW | 3.30 mW, 132.79 mW |
+| Idle against full load (standard cells, TT) | 13.08% | not measured in r31 |
 
 - **The top's own clock gates** (13 gates: four operand bitmaps, two feeds,
   four merge units, the result port, the sequencer and the register port's
   controls), each on a tap of its own beside the trunk, with `scan_en` as
   test enable. The plan was reviewed before its RTL (G1 to G20 in
-  [doc/design_review.rst](doc/design_review.rst)). Four placements were
-  tried ([r28](runs/r28_top_clock_gates.rst)); the link capture register
+  [doc/design_review.rst](doc/design_review.rst)); four placements were
+  tried ([r28](runs/r28_top_clock_gates.rst)). The link capture register
   stays ungated, since its gate's enable from `link_in_valid` missed by
-  106.1 ps at SS. With the 13 gates, idle power fell from 12.56% to 3.91%
-  of full load at the tree stage (r26 against r30b, TT, no top
-  parasitics), and full load from 82.86 to 77.39 mW; r30b's global route
-  met setup at SS (+0.3 ps) with hold +7.4 ps at FF (estimates).
+  106.1 ps at SS.
 - **The cause of the tree-stage hold cells**
   ([r26](runs/r26_release_rebuild_hold_cause.rst)): 4,210 of release 1.0's
-  5,025 mend scan hops, which have +17.6 ps of hold at FF on one clock leaf
-  against the 20 ps repair margin, and 47% of hops crossed leaves. Hold is
-  now repaired in two passes (scan inputs to 10 ps, the rest to 20 ps), and
-  every chain is linked again leaf by leaf after the tree. On r26's
-  placement the count fell to 1,191 (r29); with the gates it is 1,626
-  (r30b), above the 1,000 asked for: 181 on scan hops, and the rest on the
-  SRAMs' inputs (50 ps of hold in their typical-only views), the link's
-  input paths and flop-to-flop pipeline hops.
+  5,025 mended scan hops, which have +17.6 ps of hold at FF on one clock
+  leaf against the 20 ps repair margin, and 47% of hops crossed leaves. Hold
+  is now repaired in two passes (scan inputs to 10 ps, the rest to 20 ps),
+  and every chain is linked again leaf by leaf after the tree.
 - **A buffer at every port**: BUFx4f at all 359 tile ports in place of the
   HB3xp67 delay cells ([r27](runs/r27_tile_port_buffers.rst)), and every top
-  signal port with a load buffered (`caloundra_gemm_PORT_BUFFER_ALL = 1`,
-  [r25](runs/r25_top_port_buffer_trial.rst)).
-- **ECO threshold swaps under 30 ps** of setup rather than under the 5 ps
-  margin (`ECO_SETUP_TARGET_PS`): r27's tile went from +16.3 to +30.0 ps at
-  SS against r24's +23.5 ps.
+  signal port with a load buffered (158 in r31).
+- **ECO threshold swaps under 30 ps** of setup (`ECO_SETUP_TARGET_PS`), and
+  a last hold round on the ECO's own extraction.
 - `make power-breakdown` splits the idle-power windows by the top's clock
   tree and gates, the top's registers and logic by unit, and the tiles'
   clock network, registers and logic.
 
-Still to do for release 1.1: one clean `make signoff` of the head, with
-`signoff run --release` at each level, new hand-off views under
-`handoff/` (`make release-views`), `runs/signoff.csv` from that build, and
-its record with the before-and-after table against r24.
+Still to do for release 1.1: mend the clock slew behind the sequencer's gate
+by an ECO and route of the top, sign off the top, run `signoff run
+--release` on the top, renew `handoff/` (`make release-views`), and close
+the rows of signoff/pending.
 
 ## Targets and results
 
@@ -96,7 +120,7 @@ its record with the before-and-after table against r24.
 | Setup and hold, top | no violation at any corner | with the tile's views: setup +23.6 ps at SS, hold +6.4 ps at FF, over the `func`, `shift` and `scan_enable` modes at SS, TT and FF (r16: setup -32.1 ps at SS on 14 `link_out_data` ports) | sign-off `slack`, r24 |
 | Setup and hold, flat | no violation at any corner | setup +12.2 ps at SS, +168.0 ps at TT, +255.0 ps at FF; hold +27.9, +15.6 and +6.4 ps | `make flat-timing`, r24 |
 | Slew | at most 320 ps on every pin at every corner | no pin over in any mode or corner; worst 258.5 ps (top) and 246.8 ps (tile) at SS (r16: 11 pins over at SS, worst 459.5 ps) | sign-off `electrical`, r24 |
-| Views against flat timing | within 10 ps on interface paths | tile pins within 5.5 ps; top ports within 9.8 ps (setup at SS) at every corner | `make flat-timing`, r24 |
+| Views against flat timing | within 10 ps on interface paths at each corner | functional mode: tile pins within 5.5 ps, top ports within 9.8 ps (setup at SS) at every corner; the scan shift mode was not compared in r24, and fails in r31 (signoff/pending `flat-timing-shift`) | `make flat-timing`, r24 and r31 |
 | Tile size | about 23,000 cells (46,000 in the limits) | 27,338 synthesised, 29,644 placed and routed; PE_COLS = 4 | [r01](runs/r01_tile_sizing.rst), r24 |
 | Top's own logic | about 16,000 cells (32,000 in the limits) | 22,559 synthesised, 34,894 placed and routed (clock tree, hold and port buffers included) | r24 |
 | SLVT share | at most 35% of cells | tile 5.4%, top 5.1%, whole macro 5.4% | `make vt-mix`, r24 |
@@ -106,7 +130,7 @@ its record with the before-and-after table against r24.
 | Clock insertion and skew | at most 595 ps and 100 ps at every corner, tiles included, after the derate | skew judged without the derate on the shared trunk, as the architecture budgets it: 86.1 ps at SS, 64.9 at TT, 63.9 at FF (whole path 99.0, 74.6 and 72.1 ps); insertion at most 416.2 ps at SS (r19, without the ECO stage's clock balance: 110.0 ps judged at SS) | `make clock-insertion`, r24 |
 | Static IR drop | at most 3% per rail (0.75% tile, 2.25% top, split moved at the outline freeze) | tile 0.098% on VDD and 0.090% on VSS; top 2.01% on VDD and 2.03% on VSS with the bump model of [r15](runs/r15_top_ir_trials.rst) | sign-off `ir`, r24 |
 | Idle power | at most 15% of full load | 13.08%: 11.90 mW idle against 90.94 mW at full load (standard cells, TT, zero-delay activity; estimate) | `make idle-power`, r24 |
-| Power at full load | none set | top 139.48 mW over the whole bench run with the 16 tiles and SRAMs (macros 118.87 mW, tiles and SRAMs together, by our reading in [r26](runs/r26_release_rebuild_hold_cause.rst); estimate), tile 3.35 mW, at TT | sign-off `power`, r24 |
+| Power at full load | none set | top 139.48 mW over the whole bench run with the 16 tiles and SRAMs (macros 118.87 mW: the tiles at their own run's figure, the SRAMs' Liberty and the limits' `macro_mw`, as sign-off's own instance list reads in [r31](runs/r31_release_1_1_build.rst); estimate), tile 3.35 mW, at TT | sign-off `power`, r24 |
 | Routing | no overflow, no router marker, no open or short | tile and top clean; the top's ECO reroute ended with 0 violations | sign-off `routing`, r24 |
 | DRC, LVS | clean | tile and top pass | sign-off `drc` and `lvs`, r24 |
 | Scan | full scan, chains shift | tile: one chain of 2,074 flops; top: 17 chains, 38,237 stages, every chain shifts | `make scan-shift`, r24 |
@@ -236,29 +260,31 @@ rebuild, the `scan_enable` sign-off mode, the project's checks with their
 self-tests, coverage in CI, both reviews' cases (S1 to S4 in
 [doc/design_review.rst](doc/design_review.rst)), the notes for the chip
 team ([doc/integration.rst](doc/integration.rst)), and the RTL freeze with
-its outline. signoff/pending has no row.
+its outline.
 
-Open:
+Also closed: the interface's six open cases (resets seen at the outputs, an
+access in flight at a core reset, bits outside the fields, start latencies,
+a beat at a buffer's last read, slower functional clocks), the top's
+floorplan check in CI (`make top-check`, 29 rules, run on r31's routed top
+as well), the views against flat timing in the scan shift mode as a check,
+and the reading of sign-off's `power` figure (r31 below).
 
-- release 1.1 is not built: the head's changes (top clock gates, two-pass
-  hold repair with chains linked by leaf, port buffers at both levels, ECO
-  swaps under 30 ps) have been judged at the tree stage only (r27 routed the
-  tile's port buffers), and the hand-off views under `handoff/` are still
-  release 1.0's, so sign-off's `rebuilt` check fails on a build of the head
-  until the views are renewed from the release build;
-- the tree stage's hold cells at the top: 1,626 with the gates
-  (r30b) against at most 1,000 asked for, after three attempts (two-pass
-  repair, chains by leaf, and both with the gates); listed in
-  signoff/pending as `tree-stage-hold-cells` with its cause;
-- the top's hold margin at FF: +6.4 ps at sign-off in r24, against +10 ps
-  asked for at both levels; the release build will tell whether the
-  two-pass repair and the ECO's 10 ps margin reach it;
-- sign-off's `power` figure of the top (139.48 mW in r24) reads, by our
-  sum on r26's routed top, as the top's own cells (20.4 mW), the 16 tiles
-  at their own 3.35 mW and the SRAMs' views with the limits' `macro_mw`
-  adders ([r26](runs/r26_release_rebuild_hold_cause.rst)); r24's report,
-  which would confirm it, was lost, and r26's ECO stage and sign-off were
-  not run, so the release build's `power` report must be read against it;
+Open (each with a row in signoff/pending):
+
+- release 1.1 is built (r31) but not signed off: the top fails `clocks` on
+  19 flops behind the sequencer's gate at up to 128.9 ps of clock slew at TT
+  against 60 ps, and `handoff/` keeps release 1.0's views until it is;
+- flat clock skew at SS with the gates: 115.7 ps judged against 100 ps
+  (r31; TT and FF pass), from `core_reset` to the B feed's gated registers;
+- the views against flat timing in the scan shift mode fail (r31):
+  OpenSTA passes no clock edge through a clock gate whose test enable is
+  held at 1, so the flat runs leave the tiles' and the top's gated
+  registers unclocked, and the views time functional data pins that flat
+  timing has switched off;
+- hold at FF of at least +10 ps at both levels: +7.0 ps at the tile and
+  +0.4 ps at the top after sign-off (r31), both on scan hops;
+- the tree stage's hold cells at the top: 1,561 in r31 against at most
+  1,000, after three attempts (5,025 in release 1.0);
 - kept as they are, with no design change: the B stream's valid and last,
   which travel through every tile unread (mutant survivors with no test that
   can reach them), and the top's gates held open or with a superset enable,
