@@ -189,6 +189,13 @@ At every corner the rule that the scan ports be timed in each view fails:
 ``scan_in`` and 14 of 17 top ``scan_out``. The tile's ``rst`` pins, the
 only tile pins compared, differ by up to 83.4 ps.
 
+``make flat-timing-selftest`` on r31's data (01:25 to 01:32) passed: the
+run without the tile's SPEF stopped, the tile's FF view at SS failed the
+functional comparison, and the shift comparison run under the functional
+SDC failed with ``shift ss: 16 tile items scan_out* untimed`` (and 17 top
+``scan_out`` ports), which the comparison before this change would have
+passed.
+
 Two things stand out. The tile's and the top's Liberty views time the
 functional data pins in the shift mode (their checks and arcs carry no
 ``scan_en`` condition), where flat timing has the scan flops' D inputs
