@@ -135,9 +135,15 @@ both):
   latest ``u_b_feed.launch_data[124]``, behind the B feed's gate, at
   535.3 ps. Insertion at most 535.3 ps at SS against 595 ps; the tiles'
   flops 420.0 to 511.7 ps, each tile's own spread about 88 ps.
-- ``abutment``, ``vt-mix``, ``utilisation``, ``idle-power``, ``scan-shift``
-  and ``xprop`` were still running one after another when this record was
-  written (``abutment`` was running); their results are not part of it.
+- ``abutment``: PASS. No link pin fails to meet across the edge. Views:
+  setup +83.0 ps at SS, hold +175.4 ps at FF. Flat across two copies:
+  setup +80.8 ps at SS, hold +174.8 ps at FF.
+- ``vt-mix``: PASS, SLVT 5.7% of the tile's 28,596 logic cells, 5.1% of the
+  top's own 32,710 and 5.7% of the whole macro's 490,246.
+- ``utilisation``: PASS, tile 58.9% at the start and 61.7% routed; top
+  core 7.5%, south strip 19.4%.
+- ``idle-power``, ``scan-shift`` and ``xprop`` were still running one after
+  another when this record was written; their results are not part of it.
   ``make power-breakdown`` was not run on r31.
 
 Floorplan check
@@ -275,7 +281,7 @@ What was not run
 
 - ``signoff run --release`` on the top: not run, since the top fails
   ``clocks``.
-- The project checks named above that had not finished.
+- ``idle-power``, ``scan-shift`` and ``xprop``, which had not finished.
 - A clean rebuild at ``4a7cd48``: the build ran the ECO stage at
   ``d3c66ee`` and the last hold round at ``4a7cd48``; the two stages'
   inputs are the same at both commits, so a rebuild should repeat it, but

@@ -55,7 +55,8 @@ reroute had left two scan hops at -11.8 ps of hold at FF.
   SS, TT and FF, hold +0.4 ps at FF.
 - **Project checks**: `flat-timing` fails in the new scan shift comparison
   (the functional mode passes), and `clock-insertion` fails on the flat
-  skew at SS (115.7 ps against 100 ps); the other project checks had not
+  skew at SS (115.7 ps against 100 ps); `abutment`, `vt-mix` and
+  `utilisation` pass; `idle-power`, `scan-shift` and `xprop` had not
   finished when the record was written.
 - `handoff/` keeps release 1.0's views, since r31's top is not signed off;
   `runs/signoff.csv` holds r31's figures.
