@@ -142,8 +142,11 @@ both):
   top's own 32,710 and 5.7% of the whole macro's 490,246.
 - ``utilisation``: PASS, tile 58.9% at the start and 61.7% routed; top
   core 7.5%, south strip 19.4%.
-- ``idle-power``, ``scan-shift`` and ``xprop`` were still running one after
-  another when this record was written; their results are not part of it.
+- ``idle-power``: PASS, 4.18%: 3.536 mW idle against 84.521 mW at full
+  load (standard cells at TT, zero-delay activity: an estimate); in the
+  idle window the top's own cells draw 2.909 mW and the 16 tiles 0.627 mW.
+- ``scan-shift`` and ``xprop`` were still running when this record was
+  written; their results are not part of it.
   ``make power-breakdown`` was not run on r31.
 
 Floorplan check
@@ -274,14 +277,14 @@ Against release 1.0
      - 3.30 mW, 132.79 mW
    * - Idle against full load (standard cells, TT, estimate)
      - 11.90 against 90.94 mW (13.08%)
-     - not measured (``idle-power`` had not run when this record was written)
+     - 3.536 against 84.521 mW (4.18%)
 
 What was not run
 ----------------
 
 - ``signoff run --release`` on the top: not run, since the top fails
   ``clocks``.
-- ``idle-power``, ``scan-shift`` and ``xprop``, which had not finished.
+- ``scan-shift`` and ``xprop``, which had not finished.
 - A clean rebuild at ``4a7cd48``: the build ran the ECO stage at
   ``d3c66ee`` and the last hold round at ``4a7cd48``; the two stages'
   inputs are the same at both commits, so a rebuild should repeat it, but

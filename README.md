@@ -56,8 +56,9 @@ reroute had left two scan hops at -11.8 ps of hold at FF.
 - **Project checks**: `flat-timing` fails in the new scan shift comparison
   (the functional mode passes), and `clock-insertion` fails on the flat
   skew at SS (115.7 ps against 100 ps); `abutment`, `vt-mix` and
-  `utilisation` pass; `idle-power`, `scan-shift` and `xprop` had not
-  finished when the record was written.
+  `utilisation` pass; `idle-power` passes at 4.18% (3.54 mW idle against
+  84.52 mW, estimate); `scan-shift` and `xprop` had not finished when the
+  record was written.
 - `handoff/` keeps release 1.0's views, since r31's top is not signed off;
   `runs/signoff.csv` holds r31's figures.
 
@@ -76,7 +77,7 @@ estimates):
 | Port buffers | tile: HB3xp67 delay cells | tile: 359 BUFx4f; top: 158 BUFx4f |
 | Cells placed and routed, tile and top's own | 29,644, 34,894 | 28,596, 32,710 |
 | Sign-off power at TT, tile and top | 3.35 mW, 139.48 mW | 3.30 mW, 132.79 mW |
-| Idle against full load (standard cells, TT) | 13.08% | not measured in r31 |
+| Idle against full load (standard cells, TT, estimate) | 11.90 against 90.94 mW (13.08%) | 3.54 against 84.52 mW (4.18%) |
 
 - **The top's own clock gates** (13 gates: four operand bitmaps, two feeds,
   four merge units, the result port, the sequencer and the register port's
