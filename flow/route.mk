@@ -89,12 +89,17 @@ export CLOCK_ECO_TILE_ALLOWANCE_PS ?= 6
 export CLOCK_ECO_SPREAD_SLACK_PS ?= 3
 # Passes of the plan, each on the arrivals that the edits before it left.
 export CLOCK_ECO_PASSES ?= 3
+# Clock pins over this slew at TT, 80% of sign-off's 60 ps, get a buffer beside them, one for each group
+# of such pins on a net within this distance of each other. The full reroute after the ECO can lengthen
+# a wire, so the target keeps a margin.
+export CLOCK_SLEW_TARGET_PS ?= 48
+export CLOCK_SLEW_GROUP_UM ?= 30
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.spef FORCE
 	$(call stamp,$< $(BUILD)/$*/5_route.spef flow/eco.tcl flow/eco_finish.tcl flow/eco_common.tcl flow/eco_vt_swap.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) \
 	  $($*_MACRO_LEFS) $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF) \
 	  $(if $($*_CLOCK_ECO),$($*_CLOCK_ECO) flow/top_clock_balance.tcl),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) \
-	  $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_TARGET_PS) $(ECO_SLEW_MARGIN_PCT) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_ECO_MAX_LEAF_STEPS) $(CLOCK_ECO_TILE_ALLOWANCE_PS) $(CLOCK_ECO_SPREAD_SLACK_PS) $(CLOCK_ECO_PASSES)))
+	  $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_TARGET_PS) $(ECO_SLEW_MARGIN_PCT) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_ECO_MAX_LEAF_STEPS) $(CLOCK_ECO_TILE_ALLOWANCE_PS) $(CLOCK_ECO_SPREAD_SLACK_PS) $(CLOCK_ECO_PASSES) $(CLOCK_SLEW_TARGET_PS) $(CLOCK_SLEW_GROUP_UM)))
 
 $(BUILD)/%/6_1_eco.odb: $(BUILD)/%/stamps/eco
 	$(if $($*_CLOCK_ECO),DESIGN=$* INPUT=$(@D)/5_route.odb SPEF_INPUT=$(@D)/5_route.spef SDC_FUNC=$($*_SDC_FUNC) \

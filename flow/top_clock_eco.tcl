@@ -505,13 +505,89 @@ proc clock_eco::apply_actions {actions announce} {
   return $edits
 }
 
-# Applies the plan file in the ECO session and returns the number of cells added, removed or swapped.
+# SLOW CLOCK PINS
+# The tree builder spreads a gate's buffers over the bounding box of all its flops, so a leaf can end far
+# from the flops that it clocks. In r31 two leaves of the sequencer's gate ran 177 um and 165 um to 19
+# flops, at up to 128.9 ps of clock slew at TT against sign-off's 60 ps. Clock pins over
+# CLOCK_SLEW_TARGET_PS at TT, on the routed parasitics, are gathered by net into groups whose pins lie
+# within CLOCK_SLEW_GROUP_UM of another pin of the group, each pin with its position.
+proc clock_eco::slow_clock_pins {} {
+  set groups {}
+  set slow [dict create]
+  foreach pin [all_registers -clock_pins] {
+    sta::redirect_string_begin
+    report_slews -corner tt $pin
+    set text [sta::redirect_string_end]
+    set values [lmap {- value} [regexp -all -inline {[-0-9.]+:([-0-9.]+)} $text] {set value}]
+    if {[llength $values] == 0} {
+      utl::error FLW 133 "clock ECO: no slew at TT at [get_full_name $pin]: $text"
+    }
+    if {[tcl::mathfunc::max {*}$values] > $::env(CLOCK_SLEW_TARGET_PS)} {
+      dict lappend slow [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set reach [expr {$::env(CLOCK_SLEW_GROUP_UM) * [$::tree_block getDefUnits]}]
+  dict for {net pins} $slow {
+    set points [lmap pin $pins {lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y; list $pin $x $y}]
+    while {[llength $points] > 0} {
+      set group [list [lindex $points 0]]
+      set points [lrange $points 1 end]
+      for {set index 0} {$index < [llength $group]} {incr index} {
+        lassign [lindex $group $index] - x y
+        set rest {}
+        foreach point $points {
+          if {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y) <= $reach} {
+            lappend group $point
+          } else {
+            lappend rest $point
+          }
+        }
+        set points $rest
+      }
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
+# Each group gets a buffer of its net's own driver type at its centre, which then drives its pins.
+proc clock_eco::buffer_slow_groups {groups} {
+  set dbu [$::tree_block getDefUnits]
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach point $group {
+      lassign $point pin x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins $pin
+    }
+    set net [[sta::sta_to_db_pin [lindex $group 0 0]] getNet]
+    set driver [$net getFirstDriverInst]
+    set x [expr {1.0 * $sum_x / [llength $group] / $dbu}]
+    set y [expr {1.0 * $sum_y / [llength $group] / $dbu}]
+    set net_name [$net getName]
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_slew_$index -net_name clock_slew_${index}_net
+    set buffer [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstDriverInst]
+    utl::info FLW 134 [format "clock ECO: buffer %s at (%.1f, %.1f) um takes %d clock pins of %s from %s" \
+      [$buffer getName] $x $y [llength $group] $net_name [$driver getName]]
+    incr index
+  }
+  return $index
+}
+
+# Applies the plan file in the ECO session, then buffers the slow clock pins, and returns the number of
+# cells added, removed or swapped.
 proc clock_eco::apply {plan_file} {
   global tree_block
   set channel [open $plan_file]
   set actions [split [string trim [read $channel]] \n]
   close $channel
-  if {[llength $actions] == 0} {
+  set slow_groups [slow_clock_pins]
+  if {[llength $actions] == 0 && [llength $slow_groups] == 0} {
     return 0
   }
 
@@ -524,13 +600,15 @@ proc clock_eco::apply {plan_file} {
     dict set before [$inst getName] 1
   }
   set edits [apply_actions $actions 1]
+  utl::info FLW 99 "clock ECO: $edits delay cells added, removed or swapped by $plan_file"
+  set buffers [buffer_slow_groups $slow_groups]
+  utl::info FLW 135 "clock ECO: $buffers buffers for clock pins over $::env(CLOCK_SLEW_TARGET_PS) ps of slew at TT"
   foreach inst [$tree_block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       lappend ::clock_eco_cells [$inst getName]
     }
   }
-  utl::info FLW 99 "clock ECO: $edits delay cells added, removed or swapped by $plan_file"
-  return $edits
+  return [expr {$edits + $buffers}]
 }
 
 if {[info exists ::env(CLOCK_ECO_PLAN)]} {
