@@ -123,6 +123,15 @@ def model_has(model, kind):
     return any(key[0] == kind for key in model)
 
 
+def unclocked_pins(failures, mode, view, corner, text):
+    """Fails a timing report with register clock pins that no clock reaches, or without the count."""
+    found = re.search(r"register clock pins without a clock: (\d+)", text)
+    if not found:
+        failures.append(f"{mode} {view} {corner}: no count of unclocked register clock pins")
+    elif int(found.group(1)) > 0:
+        failures.append(f"{mode} {view} {corner}: {found.group(1)} register clock pins without a clock")
+
+
 def check_mode(directory, mode, args, lines, failures, table):
     title = MODE_TITLES[mode]
 
@@ -151,6 +160,7 @@ def check_mode(directory, mode, args, lines, failures, table):
         unannotated = re.search(r"drivers with loads and no parasitics: (\d+)", text)
         if not unannotated or int(unannotated.group(1)) > 0:
             failures.append(f"{mode} flat {corner}: loaded drivers without parasitics")
+        unclocked_pins(failures, mode, "flat", corner, text)
         for check in ("setup", "hold"):
             found = re.search(rf"^{check}\s+{corner}\s+WNS\s+(\S+) ps", text, re.M)
             if not found:
@@ -163,10 +173,13 @@ def check_mode(directory, mode, args, lines, failures, table):
     for corner in args.corners:
         report = directory / f"tile_model_{corner}.rpt"
         if report.exists():
-            lines.extend("  " + line for line in report.read_text().strip().splitlines()[1:])
+            text = report.read_text()
+            lines.extend("  " + line for line in text.strip().splitlines()[1:])
             lines.append("")
+            unclocked_pins(failures, mode, "tile model", corner, text)
         else:
             lines.append(f"  {corner}: no report")
+            failures.append(f"{mode} tile model {corner}: no timing report")
 
     # MODELS AGAINST FLAT
     lines.append(f"Models against flat timing, {title}, port delays from the clock edge, limit {args.limit:g} ps")
@@ -236,6 +249,8 @@ def main():
 
     modes = " and ".join(args.modes)
     if failures:
+        lines.append("Failures:")
+        lines.extend(f"  {failure}" for failure in failures)
         lines.append(f"flat_timing: FAIL ({modes}) " + "; ".join(failures[:6])
                      + (f"; {len(failures) - 6} more" if len(failures) > 6 else ""))
     else:

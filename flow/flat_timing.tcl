@@ -47,18 +47,27 @@ set slacks $::env(OUTPUT_DIR)/compare_${view}_$corner
 set report $::env(OUTPUT_DIR)/${view}_$corner
 
 switch $view {
-  flat { require {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF MEMORY_LIBS SDC} }
-  tile_model { require {TOP_NETLIST TOP_SPEF TILE_LIB MEMORY_LIBS SDC} }
-  top_model { require {TOP_LIB MEMORY_LIBS SDC} }
+  flat { require {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF MEMORY_LIBS SDC STA_LIBERTY} }
+  tile_model { require {TOP_NETLIST TOP_SPEF TILE_LIB MEMORY_LIBS SDC STA_LIBERTY} }
+  top_model { require {TOP_LIB MEMORY_LIBS SDC STA_LIBERTY} }
   default { fail "unknown view $view" }
 }
 
 # CELLS
+# The sequential cells come from flow/sta_liberty.py's copy, in which the clock gates pass the clock with
+# their test enable held at 1.
 set suffix [dict get {ss SS tt TT ff FF} $corner]
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
     lassign [split $group _] kind release
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${suffix}_nldm_$release
+    set library $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${suffix}_nldm_$release
+    if {$kind eq "SEQ"} {
+      set library $::env(STA_LIBERTY)/[file tail $library]
+    }
+    if {![file readable $library]} {
+      fail "$library does not exist"
+    }
+    read_liberty $library
   }
 }
 
@@ -323,6 +332,14 @@ if {$analysis eq "both"} {
   set channel [open $report.rpt w]
   puts $channel "$view timing at $corner, $mode mode"
   puts $channel "drivers with loads and no parasitics: [llength $unannotated] [lrange $unannotated 0 4]"
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  puts $channel "register clock pins without a clock: [llength $unclocked] [lrange $unclocked 0 4]"
   foreach {side label} {max setup min hold} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]

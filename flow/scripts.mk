@@ -10,6 +10,15 @@ SCRIPT_SDC ?= constraints/caloundra_gemm_func.sdc
 script_memory_libs = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
+# OPENSTA'S SEQUENTIAL CELLS
+# The scripts read the sequential cells from flow/sta_liberty.py's copy, so that the clock gates pass
+# the clock in the shift mode.
+STA_LIBERTY = $(SCRIPTS)/liberty
+sta_liberty_sources = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+write_sta_liberty = $(PYTHON) flow/sta_liberty.py --out $(STA_LIBERTY) $(sta_liberty_sources) > $(SCRIPTS)/sta_liberty.log \
+  || { cat $(SCRIPTS)/sta_liberty.log; exit 1; }
+
 # INPUTS
 # A level's final.v serves where the flow has written one, and otherwise a netlist is written here
 # from its final.odb.
@@ -76,7 +85,7 @@ MATCH_LIMIT_PS ?= 10
 TOP_MODELS ?= required
 
 flat_environment = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-  TILE_SPEF=$(FLAT_TILE_SPEF) MEMORY_LIBS="$(script_memory_libs)" SDC=$(SCRIPT_SDC)
+  TILE_SPEF=$(FLAT_TILE_SPEF) MEMORY_LIBS="$(script_memory_libs)" SDC=$(SCRIPT_SDC) STA_LIBERTY=$(STA_LIBERTY)
 flat_run = VIEW=$$0 ANALYSIS=$$1 CORNER=$$2 MODE=$$3 SDC=constraints/caloundra_gemm_$$3.sdc OUTPUT_DIR=$(FLAT)/$$3 \
   TILE_LIB=$(FLAT_TILE_VIEWS)_$$2.lib TOP_LIB=$(TOP_MODEL_VIEWS)_$$2.lib \
   $(STA) -no_splash -threads 1 -exit flow/flat_timing.tcl > $(FLAT)/$$3/$$0_$$1_$$2.log 2>&1
@@ -89,6 +98,7 @@ flat-timing:
 	$(call write_netlists,flat_timing)
 	rm -rf $(FLAT)
 	mkdir -p $(addprefix $(FLAT)/,$(FLAT_MODES))
+	$(write_sta_liberty)
 	export $(flat_environment); \
 	$(call run_corners,$(flat_jobs),$(flat_run)); \
 	$(call run_corners,$(model_jobs),$(flat_run))
@@ -97,14 +107,21 @@ flat-timing:
 
 # The tile's FF view against flat timing at SS must fail the comparison, a run without the tile's SPEF
 # must stop, and the shift comparison must fail when its runs read the functional SDC, which switches
-# the scan paths off in both views. The first two need the data of an earlier make flat-timing.
+# the scan paths off in both views, and when they read the platform's own clock gates, which leave
+# the gated registers unclocked. sta_liberty.py must refuse a library that it has already changed.
+# Every case but the missing SPEF and the library needs the data of an earlier make flat-timing.
 FLAT_SELFTEST = $(SCRIPTS)/selftest/flat_timing
 selftest_run = $(STA) -no_splash -threads 1 -exit flow/flat_timing.tcl
 
 flat-timing-selftest:
 	$(call write_netlists,flat_timing_selftest)
 	rm -rf $(FLAT_SELFTEST)
-	mkdir -p $(FLAT_SELFTEST)/swapped/func $(FLAT_SELFTEST)/unswitched/shift
+	mkdir -p $(FLAT_SELFTEST)/swapped/func $(FLAT_SELFTEST)/unswitched/shift $(FLAT_SELFTEST)/ungated/shift
+	$(write_sta_liberty)
+	if $(PYTHON) flow/sta_liberty.py --out $(FLAT_SELFTEST)/twice $(STA_LIBERTY)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  > $(FLAT_SELFTEST)/twice.log; then \
+	  echo "selftest: sta_liberty.py passed a library without the clock gates' conditions"; exit 1; fi
+	grep '^sta_liberty: FAIL .*: 10 clock gates, 0 falling CLK to GCLK conditions' $(FLAT_SELFTEST)/twice.log
 	if env $(flat_environment) TILE_SPEF=$(FLAT_SELFTEST)/missing.spef OUTPUT_DIR=$(FLAT_SELFTEST) VIEW=flat \
 	  ANALYSIS=both CORNER=ss $(selftest_run) > $(FLAT_SELFTEST)/missing.log 2>&1; then \
 	  echo "selftest: flat timing ran without the tile's SPEF"; exit 1; fi
@@ -113,16 +130,16 @@ flat-timing-selftest:
 	  [ -f $(FLAT)/$$mode/compare_flat_ss.csv ] && [ -f $(FLAT)/$$mode/flat_ss.rpt ] \
 	    || { echo "selftest: FAIL no $$mode flat data at SS, run make flat-timing first"; exit 1; }; \
 	done
-	cp $(FLAT)/func/compare_flat_ss.csv $(FLAT)/func/flat_ss.rpt $(FLAT_SELFTEST)/swapped/func/
+	cp $(FLAT)/func/compare_flat_ss.csv $(FLAT)/func/flat_ss.rpt $(FLAT)/func/tile_model_ss.rpt $(FLAT_SELFTEST)/swapped/func/
 	env $(flat_environment) TILE_LIB=$(FLAT_TILE_VIEWS)_ff.lib OUTPUT_DIR=$(FLAT_SELFTEST)/swapped/func VIEW=tile_model \
 	  ANALYSIS=compare CORNER=ss $(selftest_run) > $(FLAT_SELFTEST)/swapped/func/swapped.log 2>&1
 	if $(PYTHON) flow/flat_timing.py --dir $(FLAT_SELFTEST)/swapped --modes func --corners ss --limit $(MATCH_LIMIT_PS) \
 	  --top-views skip --out $(FLAT_SELFTEST)/swapped.rpt > /dev/null; then \
 	  echo "selftest: flat timing passed the FF tile view at SS"; exit 1; fi
 	tail -n 1 $(FLAT_SELFTEST)/swapped.rpt
-	tail -n 1 $(FLAT_SELFTEST)/swapped.rpt | grep -q '^flat_timing: FAIL.*func tile pins at ss: [0-9]* setup slacks differ' \
+	grep -q '^  func tile pins at ss: [0-9]* setup slacks differ' $(FLAT_SELFTEST)/swapped.rpt \
 	  || { echo "selftest: flat timing failed without the expected message"; exit 1; }
-	cp $(FLAT)/shift/flat_ss.rpt $(FLAT_SELFTEST)/unswitched/shift/
+	cp $(FLAT)/shift/flat_ss.rpt $(FLAT)/shift/tile_model_ss.rpt $(FLAT_SELFTEST)/unswitched/shift/
 	for view in flat tile_model; do \
 	  env $(flat_environment) TILE_LIB=$(FLAT_TILE_VIEWS)_ss.lib OUTPUT_DIR=$(FLAT_SELFTEST)/unswitched/shift VIEW=$$view \
 	    ANALYSIS=compare CORNER=ss MODE=shift SDC=constraints/caloundra_gemm_func.sdc $(selftest_run) \
@@ -133,9 +150,20 @@ flat-timing-selftest:
 	  echo "selftest: the shift comparison passed with scan_en held low"; exit 1; fi
 	tail -n 1 $(FLAT_SELFTEST)/unswitched.rpt
 	grep -q '^  tile scan_out\*: 16 items, 16 not timed' $(FLAT_SELFTEST)/unswitched.rpt \
-	  && tail -n 1 $(FLAT_SELFTEST)/unswitched.rpt | grep -q '^flat_timing: FAIL.*shift ss: 16 tile items scan_out\* untimed' \
+	  && grep -q '^  shift ss: 16 tile items scan_out\* untimed' $(FLAT_SELFTEST)/unswitched.rpt \
 	  || { echo "selftest: the shift comparison failed without the expected message"; exit 1; }
-	echo "selftest: flat timing caught the missing SPEF, the FF tile view at SS and the scan paths switched off"
+	cp $(FLAT)/shift/compare_flat_ss.csv $(FLAT)/shift/flat_ss.rpt $(FLAT_SELFTEST)/ungated/shift/
+	env $(flat_environment) STA_LIBERTY=$(FLOW_HOME)/platforms/asap7/lib/NLDM TILE_LIB=$(FLAT_TILE_VIEWS)_ss.lib \
+	  OUTPUT_DIR=$(FLAT_SELFTEST)/ungated/shift VIEW=tile_model ANALYSIS=both CORNER=ss MODE=shift \
+	  SDC=constraints/caloundra_gemm_shift.sdc $(selftest_run) > $(FLAT_SELFTEST)/ungated/shift/tile_model.log 2>&1
+	if $(PYTHON) flow/flat_timing.py --dir $(FLAT_SELFTEST)/ungated --modes shift --corners ss --limit $(MATCH_LIMIT_PS) \
+	  --top-views skip --out $(FLAT_SELFTEST)/ungated.rpt > /dev/null; then \
+	  echo "selftest: the shift comparison passed with the platform's clock gates"; exit 1; fi
+	tail -n 1 $(FLAT_SELFTEST)/ungated.rpt
+	grep -q '^  shift tile model ss: [1-9][0-9]* register clock pins without a clock' $(FLAT_SELFTEST)/ungated.rpt \
+	  || { echo "selftest: the shift comparison failed without the expected message"; exit 1; }
+	echo "selftest: flat timing caught a library without the gates' conditions, the missing SPEF, the FF tile view" \
+	  "at SS, the scan paths switched off and the platform's clock gates in the shift mode"
 
 # CLOCK INSERTION
 CLOCK_INSERTION = $(SCRIPTS)/clock_insertion
@@ -148,6 +176,7 @@ clock-insertion:
 	$(call write_netlists,clock_insertion)
 	rm -rf $(CLOCK_INSERTION)
 	mkdir -p $(CLOCK_INSERTION)
+	$(write_sta_liberty)
 	export $(flat_environment) OUTPUT_DIR=$(CLOCK_INSERTION) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
 	  SKEW_LIMIT_PS=$(SKEW_LIMIT_PS); \
 	$(call run_corners,$(SCRIPT_CORNERS),$(clock_run))
@@ -161,6 +190,7 @@ clock-insertion-selftest:
 	$(call write_netlists,clock_insertion_selftest)
 	rm -rf $(CLOCK_SELFTEST)
 	mkdir -p $(CLOCK_SELFTEST)
+	$(write_sta_liberty)
 	if env $(flat_environment) TILE_SPEF=$(CLOCK_SELFTEST)/missing.spef OUTPUT_DIR=$(CLOCK_SELFTEST)/missing CORNER=ss \
 	  $(STA) -no_splash -threads 1 -exit flow/clock_insertion.tcl > $(CLOCK_SELFTEST)/missing.log 2>&1; then \
 	  echo "selftest: clock insertion ran without the tile's SPEF"; exit 1; fi
