@@ -45,7 +45,19 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoin
 }
 puts $channel "hold misses at any corner on the extracted parasitics, scan_en free: [dict size $misses]"
 
-if {[dict size $misses] == 0} {
+# SLOW CLOCK PINS
+# At the top the ECO stage's clock buffers are placed from the routed parasitics before its own edits
+# and reroute, which can leave another pin slow: in r32 clk_en[4] went from 46.6 to 77.7 ps at TT once
+# the seven flops beside it on its leaf had a buffer of their own. The pins are measured again here on
+# the ECO's extraction.
+set slow_groups {}
+if {[info exists ::env(CLOCK_ECO)] && $::env(CLOCK_ECO) ne ""} {
+  source $::env(CLOCK_ECO)
+  set slow_groups [clock_eco::slow_clock_pins]
+  puts $channel "groups of clock pins over $::env(CLOCK_SLEW_TARGET_PS) ps of slew at TT: [llength $slow_groups]"
+}
+
+if {[dict size $misses] == 0 && [llength $slow_groups] == 0} {
   close $channel
   utl::info FLW 126 "no hold miss after the ECO, so the database passes through"
   foreach {input output} [list $::env(INPUT) $::env(OUTPUT) $::env(DEF_INPUT) $::env(DEF_OUTPUT) \
@@ -63,6 +75,13 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# CLOCK BUFFERS
+# Placed ahead of the delay cells, whose choice then sees the new clock arrivals.
+if {[llength $slow_groups] > 0} {
+  set buffers [clock_eco::buffer_slow_groups $slow_groups]
+  puts $channel "clock buffers added: $buffers"
+}
 
 # DELAY CELLS
 # The smallest delay cell that lifts the endpoint to the margin at every corner is kept, as long as
@@ -97,7 +116,7 @@ dict for {pin slack} $misses {
 }
 
 # LEGALIZATION
-# Every cell that was there before is locked, so that only the delay cells move.
+# Every cell that was there before is locked, so that only the new cells move.
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -119,19 +119,21 @@ $(BUILD)/%/6_1_eco.odb: $(BUILD)/%/stamps/eco
 $(BUILD)/%/6_1_eco.def $(BUILD)/%/6_1_eco.spef $(BUILD)/%/6_1_eco.v: $(BUILD)/%/6_1_eco.odb ;
 
 # LAST HOLD MISSES
-# A delay cell in front of each endpoint that still misses hold on the ECO's extraction, with only its
-# nets routed again (flow/eco_hold.tcl). Without a miss the files are copied unchanged, and they are
+# A delay cell in front of each endpoint that still misses hold on the ECO's extraction, and at the top a
+# buffer beside each group of clock pins over the slew target, then every wire routed again
+# (flow/eco_hold.tcl). Without a miss the files are copied unchanged, and they are
 # touched here since a copy keeps the old file times.
 $(BUILD)/%/stamps/eco_hold: $(BUILD)/%/6_1_eco.odb $(BUILD)/%/6_1_eco.spef FORCE
 	$(call stamp,$< $(BUILD)/$*/6_1_eco.spef $(BUILD)/$*/6_1_eco.def $(BUILD)/$*/6_1_eco.v flow/eco_hold.tcl \
 	  flow/eco_common.tcl flow/timing_summary.tcl flow/common.tcl $($*_SDC_FUNC) $($*_SDC_SOURCES) $($*_MACRO_LEFS) \
-	  $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF),$($*_TOP_LAYER) $(SETUP_MARGIN_PS) \
-	  $(ECO_HOLD_MARGIN_PS) $(VT_LIST))
+	  $($*_MACRO_LIBS_SS) $($*_MACRO_LIBS_TT) $($*_MACRO_LIBS_FF) $(if $($*_CLOCK_ECO),$($*_CLOCK_ECO) flow/top_clock_balance.tcl),$($*_TOP_LAYER) \
+	  $(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(VT_LIST) $(if $($*_CLOCK_ECO),$($*_CLOCK_VT) $(CLOCK_SLEW_TARGET_PS) $(CLOCK_SLEW_GROUP_UM)))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco_hold
 	DESIGN=$* INPUT=$(@D)/6_1_eco.odb OUTPUT=$@ DEF_INPUT=$(@D)/6_1_eco.def DEF_OUTPUT=$(@D)/final.def \
 	  SPEF_INPUT=$(@D)/6_1_eco.spef SPEF_OUTPUT=$(@D)/final.spef NETLIST_INPUT=$(@D)/6_1_eco.v \
 	  NETLIST_OUTPUT=$(@D)/final.v SDC_FUNC=$($*_SDC_FUNC) REPORT_DIR=$(@D)/reports TOP_LAYER=$($*_TOP_LAYER) $(macro_env) \
+	  CLOCK_ECO=$($*_CLOCK_ECO) CLOCK_VT=$($*_CLOCK_VT) \
 	  $(OPENROAD) -exit -threads $(NUM_THREADS) -no_init -no_splash flow/eco_hold.tcl 2>&1 | tee $(@D)/logs/6_eco_hold.log
 	touch $@ $(@D)/final.def $(@D)/final.spef $(@D)/final.v
 
