@@ -193,10 +193,11 @@ derates of the functional constraints inside the checks and an early and a
 late clock-to-output arc. On r24 (release 1.0) they match flat timing within 10 ps on
 every interface path at SS, TT and FF in the functional mode (``make
 flat-timing``): the tile's pins within 5.5 ps, the top's ports within 9.8 ps
-(setup at SS). The views carry no ``scan_en`` condition on their data-pin
-checks and arcs, so in the scan shift mode they also time functional paths
-that are off there; their shift-mode comparison with flat timing is open.
-On r16 the top's ``scan_in[13]`` had differed by 13.5 ps at SS.
+(setup at SS). On r32 (release 1.1's databases) they match in both the
+functional and the scan shift mode at every corner: the tile's pins within
+3.6 ps and the top's ports within 5.9 ps, with every tile and top
+``scan_in`` and ``scan_out`` timed in each view. On r16 the top's
+``scan_in[13]`` had differed by 13.5 ps at SS.
 
 The top's abstract leaves M8 and M9 open between its straps: OpenROAD's
 ``write_abstract_lef`` blocks every layer that holds a shape over the whole

@@ -478,7 +478,27 @@ SRAMs for the top).
      - 0 router; sign-off drc passed
      - 4,573
      - r31
+   * - t25
+     - caloundra_gemm
+     - r32: ECO stage again from r31's routed top at 2ed1ec1, with a buffer beside each group of clock pins over 48 ps at TT (4 buffers, 31 pins); last hold round 2 delay cells; whole sign-off: SIGNOFF FAIL, clocks open on 1 pin (clk_en[4], 77.7 ps at TT), rebuilt failed against release 1.0's committed views, 27 checks passed; make flat-timing PASS in both modes
+     - +26.9
+     - 0.0
+     - +0.1 ps (sign-off, all modes and corners)
+     - 0
+     - 0 router; sign-off drc passed
+     - 4,574
+     - r32
+   * - t26
+     - caloundra_gemm
+     - r33: last hold round again at 2057025 on r32's ECO database, with the clock pins measured again (1 buffer for clk_en[4]) and 2 delay cells; views renewed; whole sign-off at 9dfe40c: SIGNOFF FAIL on levels alone (the tile run not in the build folder), 28 checks passed, clock slew 0 pins over (46.9 ps), rebuilt 11 of 11; levels passed in an --only run with r32's tile sign-off of the same GDS; make flat-timing PASS in both modes
+     - +27.7
+     - 0.0
+     - +0.4 ps (sign-off, all modes and corners)
+     - 0
+     - 0 router; sign-off drc passed
+     - 4,574
+     - r32
 
 Function runs (``signoff run --only``) are recorded in r02 (mutants). The
 sizing decision is r01. Trials of one stage on copies of r09's databases are
-in r10, r11, r13, r14 and r15, and ECO trials on copies of r19's in r21, and the port-buffer trial on a copy of r24's in r25. The release 1.1 trials (r26 to r30) are recorded in r26, r27 and r28, and its build in r31. r22's results were lost with its machine; r23 repeats them from a clean clone.
+in r10, r11, r13, r14 and r15, and ECO trials on copies of r19's in r21, and the port-buffer trial on a copy of r24's in r25. The release 1.1 trials (r26 to r30) are recorded in r26, r27 and r28, its build in r31, and the top's reruns from its routed database in r32 and r33. r22's results were lost with its machine; r23 repeats them from a clean clone.

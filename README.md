@@ -36,48 +36,55 @@ Every figure in the targets table is r24's unless its row names another
 run. Figures of the top rest on the SRAMs' typical-only views and are
 estimates.
 
-## Release 1.1 (built in r31, not signed off)
+## Release 1.1
 
 Release 1.1 takes out the top's idle power and the cells that serve no
 function, buffers every port, and finds the cause of the top's hold cells,
 with the same limits. r31 ([runs/r31_release_1_1_build.rst](runs/r31_release_1_1_build.rst))
 built it with `make signoff NUM_THREADS=12 SIGNOFF_ARGS=--record` from a
-clean clone of `d3c66ee`, and went on from the ECO stage at `4a7cd48` once
-the flow had a last hold round (`flow/eco_hold.tcl`): the ECO stage's full
-reroute had left two scan hops at -11.8 ps of hold at FF.
+clean clone of `d3c66ee`, and went on from the ECO stage at `4a7cd48`. Its
+top failed sign-off on the clock slew of 19 flops behind the sequencer's
+gate. r32 and r33 ([runs/r32_top_clock_slew.rst](runs/r32_top_clock_slew.rst))
+reran the top from r31's routed database: the ECO stage now buffers groups
+of clock pins over 48 ps at TT (`2ed1ec1`, four buffers), and the last hold
+round measures them again on the ECO's extraction (`2057025`, one buffer).
+The tile and the top's stages up to detailed route are r31's.
 
-- **gemm_tile: SIGNOFF PASS** (26 checks), and `signoff run --release`
-  PASS (27 checks): setup +30.8 ps at SS, hold +7.0 ps at FF.
-- **caloundra_gemm: SIGNOFF FAIL** on one check, `clocks`: 19 flops behind
-  the sequencer's gate see a clock slew of up to 128.9 ps at TT against
-  60 ps, on two leaf nets of that gate's tree that reach 130 um and 85 um
-  from their drivers. Timing passes: setup and hold in all three modes at
-  SS, TT and FF, hold +0.4 ps at FF.
-- **Project checks**: `flat-timing` fails in the new scan shift comparison
-  (the functional mode passes), and `clock-insertion` fails on the flat
-  skew at SS (115.7 ps against 100 ps); `abutment`, `vt-mix` and
-  `utilisation` pass; `idle-power` passes at 4.18% (3.54 mW idle against
-  84.52 mW, estimate); `scan-shift` and `xprop` had not finished when the
-  record was written.
-- `handoff/` keeps release 1.0's views, since r31's top is not signed off;
-  `runs/signoff.csv` holds r31's figures.
+- **gemm_tile: SIGNOFF PASS** (26 checks, r31 and again in r32 on the same
+  database), and `signoff run --release` PASS (27 checks, r31): setup
+  +30.8 ps at SS, hold +7.0 ps at FF.
+- **caloundra_gemm (r33, `9dfe40c`)**: the whole sign-off passed 28 checks
+  and failed one, `levels`, because the tile's own sign-off was not in that
+  build's folder; with r32's tile sign-off of the same GDS (PASS) copied in,
+  `signoff run --only levels` passed. **The top is not yet signed off by a
+  whole run.** Clock slew: 0 of 5,061 pins over (worst 46.9 ps at TT), and
+  `rebuilt` 11 of 11 with the renewed views. Setup +27.7 ps at SS, hold
+  +0.4 ps at FF.
+- **Project checks**: `flat-timing` passes in the functional and the scan
+  shift mode (r32 and r33); `clock-insertion` fails on the flat skew at SS
+  (115.6 ps against 100 ps, r32; TT and FF pass); `abutment`, `vt-mix`,
+  `utilisation` and `idle-power` (4.18%, estimate) pass on r32; `scan-shift`
+  and `xprop` were not run on r32 or r33 (they passed on r24's netlists).
+- `handoff/` holds r33's views of the top; `runs/signoff.csv` holds the
+  figures of r33's whole run (its power leaves out the tiles' own runs).
+  `signoff run --release` was not run on r33's top.
 
-What release 1.1 changes, with r31's figures against release 1.0's r24
-(figures of the top rest on the SRAMs' typical-only views and are
-estimates):
+What release 1.1 changes, against release 1.0's r24: the tile from r31, the
+top from r33 where the row names no other run (figures of the top rest on the
+SRAMs' typical-only views and are estimates):
 
-| Figure | Release 1.0 (r24) | Release 1.1 build (r31) |
+| Figure | Release 1.0 (r24) | Release 1.1 |
 |---|---|---|
-| Setup at SS, tile and top (sign-off) | +23.5 ps, +23.6 ps | +30.8 ps, +28.6 ps |
+| Setup at SS, tile and top (sign-off) | +23.5 ps, +23.6 ps | +30.8 ps, +27.7 ps |
 | Hold at FF, tile and top (sign-off) | +11.9 ps, +6.4 ps | +7.0 ps, +0.4 ps |
-| Flat setup at SS, hold at FF | +12.2 ps, +6.4 ps | +17.0 ps, +0.4 ps |
-| Flat clock skew judged at SS (limit 100 ps), insertion | 86.1 ps, at most 416.2 ps | 115.7 ps, at most 535.3 ps |
-| Clock slew at the flops (60 ps at TT) | no pin over | 19 pins over, worst 128.9 ps |
-| Hold cells of the top's tree stage | 5,025 | 1,561 |
+| Flat setup at SS, hold at FF | +12.2 ps, +6.4 ps | +16.9 ps, +0.4 ps |
+| Flat clock skew judged at SS (limit 100 ps), insertion | 86.1 ps, at most 416.2 ps | 115.6 ps (r32), at most 535.3 ps (r31) |
+| Clock slew at the flops (60 ps at TT) | no pin over | no pin over (r31: 19 pins, worst 128.9 ps) |
+| Hold cells of the top's tree stage | 5,025 | 1,561 (r31) |
 | Port buffers | tile: HB3xp67 delay cells | tile: 359 BUFx4f; top: 158 BUFx4f |
-| Cells placed and routed, tile and top's own | 29,644, 34,894 | 28,596, 32,710 |
-| Sign-off power at TT, tile and top | 3.35 mW, 139.48 mW | 3.30 mW, 132.79 mW |
-| Idle against full load (standard cells, TT, estimate) | 11.90 against 90.94 mW (13.08%) | 3.54 against 84.52 mW (4.18%) |
+| Cells placed and routed, tile and top's own | 29,644, 34,894 | 28,596, 32,714 (r32; r33 adds one clock buffer) |
+| Sign-off power at TT, tile and top | 3.35 mW, 139.48 mW | 3.30 mW, 132.8 mW (r32; r33's run, without the tile's run in its folder, read 79.96 mW, which is not comparable) |
+| Idle against full load (standard cells, TT, estimate) | 11.90 against 90.94 mW (13.08%) | 3.53 against 84.54 mW (4.18%, r32) |
 
 - **The top's own clock gates** (13 gates: four operand bitmaps, two feeds,
   four merge units, the result port, the sequencer and the register port's
@@ -102,10 +109,11 @@ estimates):
   tree and gates, the top's registers and logic by unit, and the tiles'
   clock network, registers and logic.
 
-Still to do for release 1.1: mend the clock slew behind the sequencer's gate
-by an ECO and route of the top, sign off the top, run `signoff run
---release` on the top, renew `handoff/` (`make release-views`), and close
-the rows of signoff/pending.
+Still to do for release 1.1: a whole sign-off of r33's top with the tile's
+run in the same build, `signoff run --release` on it, the
+project checks that r33 did not run (`clock-insertion`, `abutment`,
+`vt-mix`, `utilisation`, `idle-power`, `scan-shift`, `xprop`), one clean
+`make signoff` of the present head, and the rows of signoff/pending.
 
 ## Targets and results
 
@@ -122,7 +130,7 @@ the rows of signoff/pending.
 | Setup and hold, top | no violation at any corner | with the tile's views: setup +23.6 ps at SS, hold +6.4 ps at FF, over the `func`, `shift` and `scan_enable` modes at SS, TT and FF (r16: setup -32.1 ps at SS on 14 `link_out_data` ports) | sign-off `slack`, r24 |
 | Setup and hold, flat | no violation at any corner | setup +12.2 ps at SS, +168.0 ps at TT, +255.0 ps at FF; hold +27.9, +15.6 and +6.4 ps | `make flat-timing`, r24 |
 | Slew | at most 320 ps on every pin at every corner | no pin over in any mode or corner; worst 258.5 ps (top) and 246.8 ps (tile) at SS (r16: 11 pins over at SS, worst 459.5 ps) | sign-off `electrical`, r24 |
-| Views against flat timing | within 10 ps on interface paths at each corner | functional mode: tile pins within 5.5 ps, top ports within 9.8 ps (setup at SS) at every corner; the scan shift mode was not compared in r24, and fails in r31 (signoff/pending `flat-timing-shift`) | `make flat-timing`, r24 and r31 |
+| Views against flat timing | within 10 ps on interface paths at each corner | r24, functional mode: tile pins within 5.5 ps, top ports within 9.8 ps (setup at SS) at every corner; r33, functional and scan shift modes: tile pins within 3.6 ps, top ports within 5.9 ps at every corner, every tile and top scan port timed in each view | `make flat-timing`, r24 and r33 |
 | Tile size | about 23,000 cells (46,000 in the limits) | 27,338 synthesised, 29,644 placed and routed; PE_COLS = 4 | [r01](runs/r01_tile_sizing.rst), r24 |
 | Top's own logic | about 16,000 cells (32,000 in the limits) | 22,559 synthesised, 34,894 placed and routed (clock tree, hold and port buffers included) | r24 |
 | SLVT share | at most 35% of cells | tile 5.4%, top 5.1%, whole macro 5.4% | `make vt-mix`, r24 |
@@ -267,24 +275,22 @@ its outline.
 Also closed: the interface's six open cases (resets seen at the outputs, an
 access in flight at a core reset, bits outside the fields, start latencies,
 a beat at a buffer's last read, slower functional clocks), the top's
-floorplan check in CI (`make top-check`, 29 rules, run on r31's routed top
-as well), the views against flat timing in the scan shift mode as a check,
-and the reading of sign-off's `power` figure (r31 below).
+floorplan check in CI (`make top-check`, 29 rules, run on r31's and r32's
+routed tops as well), the views against flat timing in the scan shift mode
+(the timing scripts read a copy of the kit's sequential cells whose clock
+gates pass the clock with `scan_en` held at 1; r32 and r33 pass), the
+clock slew behind the sequencer's gate (r33), and the reading of sign-off's
+`power` figure (r31).
 
-Open (each with a row in signoff/pending):
+Open (the skew, hold and hold-cell items with a row in signoff/pending):
 
-- release 1.1 is built (r31) but not signed off: the top fails `clocks` on
-  19 flops behind the sequencer's gate at up to 128.9 ps of clock slew at TT
-  against 60 ps, and `handoff/` keeps release 1.0's views until it is;
-- flat clock skew at SS with the gates: 115.7 ps judged against 100 ps
-  (r31; TT and FF pass), from `core_reset` to the B feed's gated registers;
-- the views against flat timing in the scan shift mode fail (r31):
-  OpenSTA passes no clock edge through a clock gate whose test enable is
-  held at 1, so the flat runs leave the tiles' and the top's gated
-  registers unclocked, and the views time functional data pins that flat
-  timing has switched off;
-- hold at FF of at least +10 ps at both levels: +7.0 ps at the tile and
-  +0.4 ps at the top after sign-off (r31), both on scan hops;
+- release 1.1: a whole sign-off of the top with the tile's run beside it,
+  `signoff run --release` on the top, and the project checks that r33 did
+  not run (above);
+- flat clock skew at SS with the gates: 115.6 ps judged against 100 ps
+  (r32; TT and FF pass), from `core_reset` to the B feed's gated registers;
+- hold at FF of at least +10 ps at both levels: +7.0 ps at the tile (r31)
+  and +0.4 ps at the top (r33), both on scan hops;
 - the tree stage's hold cells at the top: 1,561 in r31 against at most
   1,000, after three attempts (5,025 in release 1.0);
 - kept as they are, with no design change: the B stream's valid and last,
